@@ -56,13 +56,15 @@ foreach inst $macros {
 }
 
 # SRAM STACKS
-# Receive-side memories stand on the west edge, transmit-side ones on the east edge. Each pin edge faces a
-# channel of at least the planned width, and the mirrored macro of a pair lies below its partner.
+# Receive-side memories stand on the west edge, transmit-side ones on the east edge, less than one global-routing
+# cell from it (the stacks are aligned to those cells). Each pin edge faces a channel of at least the planned
+# width, and the mirrored macro of a pair lies below its partner.
 foreach inst $srams {
     regexp {u_mem_([a-z0-9]+)\.} [$inst getName] -> name
     lassign [box_um [$inst getBBox]] left bottom right top
     set side [expr {$name in {ptr poh wctx cnt bank0 bank1 bank2 bank3} ? "west" : "east"}]
-    set flush [expr {$side eq "west" ? abs($left - $core_left) < 0.01 : abs($right - $core_right) < 0.01}]
+    set flush [expr {$side eq "west" ? $left - $core_left > -0.01 && $left - $core_left < $gcell_size : \
+        $core_right - $right > -0.01 && $core_right - $right < $gcell_size}]
     check stack:$name $flush "$side edge, x $left to $right"
     set orientation [$inst getOrient]
     check orientation:$name [expr {$orientation in {R0 MX}}] $orientation

@@ -52,6 +52,8 @@ set sealring_offset 70.0
 set core_ring_depth 40.0
 set pin_channel 100.0
 set macro_halo 10.0
+# Global routing's cell: 15 Metal2 pitches of 0.48 um, counted from the die origin (GRT-0023).
+set gcell_size 7.2
 
 # ROUTING
 set signal_layers Metal2-Metal5
