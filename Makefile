@@ -33,7 +33,7 @@ FLOORPLAN_INPUTS = $(COMMON) flow/floorplan.tcl flow/macros.tcl flow/scan.tcl co
 PDN_INPUTS = $(COMMON) flow/pdn.tcl $(FLOW_DIR)/4_scan.odb
 GLOBAL_PLACE_INPUTS = $(COMMON) flow/global_place.tcl flow/scan_stitch.tcl constraints/func.sdc $(FLOW_DIR)/5_pdn.odb
 PLACE_INPUTS = $(COMMON) flow/place.tcl constraints/func.sdc $(FLOW_DIR)/6_1_global_place.odb
-CTS_INPUTS = $(COMMON) flow/cts.tcl flow/hold.tcl constraints/func.sdc $(FLOW_DIR)/6_place.odb
+CTS_INPUTS = $(COMMON) flow/cts.tcl flow/hold.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_DIR)/6_place.odb
 ROUTE_INPUTS = $(COMMON) flow/route.tcl constraints/func.sdc $(FLOW_DIR)/7_cts.odb
 ECO_INPUTS = $(COMMON) flow/eco.tcl flow/extract.tcl constraints/func.sdc $(FLOW_DIR)/9_route.odb
 FINAL_INPUTS = $(COMMON) flow/final.tcl $(FLOW_DIR)/10_eco.odb
@@ -70,12 +70,13 @@ $(FLOW_DIR)/gds.stamp: $(GDS_INPUTS) FORCE
 # One session for each corner, so that no generated clock mixes two corners' latencies.
 SLOW = slow_1p08V_125C
 FAST = fast_1p32V_m40C
+# Shift mode is reported once the tree is built, since its scan-input hold needs the clock's insertion.
 define timing
-	@for corner in $(SLOW) $(FAST); do \
-	  $(FLOW_ENV) CHECKED_DB=$(1) STAGE=$(2) MODE=func CORNER=$$corner PROPAGATED=$(3) $(OPENROAD) flow/report_timing.tcl \
-	    > $(LOGS)/report_$(2)_$$corner.log 2>&1 || { tail -20 $(LOGS)/report_$(2)_$$corner.log; exit 1; }; \
-	  cat $(FLOW_DIR)/reports/$(2)_func_$$corner.txt; \
-	done
+	@for mode in func $(if $(filter 1,$(3)),shift); do for corner in $(SLOW) $(FAST); do \
+	  $(FLOW_ENV) CHECKED_DB=$(1) STAGE=$(2) MODE=$$mode CORNER=$$corner PROPAGATED=$(3) $(OPENROAD) flow/report_timing.tcl \
+	    > $(LOGS)/report_$(2)_$${mode}_$$corner.log 2>&1 || { tail -20 $(LOGS)/report_$(2)_$${mode}_$$corner.log; exit 1; }; \
+	  cat $(FLOW_DIR)/reports/$(2)_$${mode}_$$corner.txt; \
+	done; done
 endef
 
 # STAGES
@@ -106,16 +107,22 @@ $(FLOW_DIR)/6_place.odb: $(FLOW_DIR)/place.stamp
 	$(FLOW_ENV) $(OPENROAD) flow/place.tcl > $(LOGS)/6_place.log 2>&1 || { tail -20 $(LOGS)/6_place.log; exit 1; }
 	$(call timing,$@,place,0)
 
-# Setup is repaired in the slow corner's session, hold first in the fast corner's and then in the slow one's.
+# Setup is repaired in the slow corner's session, hold first in the fast corner's and then in the slow one's, in
+# func mode and then in shift mode for the scan inputs.
+define hold_session
+	$(FLOW_ENV) MODE=$(1) CORNER=$(2) INPUT_DB=$(FLOW_DIR)/$(3) OUTPUT_DB=$(FLOW_DIR)/$(4) \
+	  $(OPENROAD) flow/hold.tcl > $(LOGS)/$(5).log 2>&1 || { tail -20 $(LOGS)/$(5).log; exit 1; }
+	@grep -h '^HOLD' $(LOGS)/$(5).log
+endef
+
 $(FLOW_DIR)/7_cts.odb: $(FLOW_DIR)/cts.stamp
 	@mkdir -p $(LOGS)
 	$(FLOW_ENV) $(OPENROAD) flow/cts.tcl > $(LOGS)/7_1_cts.log 2>&1 || { tail -20 $(LOGS)/7_1_cts.log; exit 1; }
 	@grep '^CTS' $(LOGS)/7_1_cts.log
-	$(FLOW_ENV) CORNER=$(FAST) INPUT_DB=$(FLOW_DIR)/7_1_cts_setup.odb OUTPUT_DB=$(FLOW_DIR)/7_2_cts_hold_fast.odb \
-	  $(OPENROAD) flow/hold.tcl > $(LOGS)/7_2_hold_fast.log 2>&1 || { tail -20 $(LOGS)/7_2_hold_fast.log; exit 1; }
-	$(FLOW_ENV) CORNER=$(SLOW) INPUT_DB=$(FLOW_DIR)/7_2_cts_hold_fast.odb OUTPUT_DB=$@ \
-	  $(OPENROAD) flow/hold.tcl > $(LOGS)/7_3_hold_slow.log 2>&1 || { tail -20 $(LOGS)/7_3_hold_slow.log; exit 1; }
-	@grep -h '^HOLD' $(LOGS)/7_2_hold_fast.log $(LOGS)/7_3_hold_slow.log
+	$(call hold_session,func,$(FAST),7_1_cts_setup.odb,7_2_cts_hold_fast.odb,7_2_hold_fast)
+	$(call hold_session,func,$(SLOW),7_2_cts_hold_fast.odb,7_3_cts_hold_slow.odb,7_3_hold_slow)
+	$(call hold_session,shift,$(FAST),7_3_cts_hold_slow.odb,7_4_cts_shift_fast.odb,7_4_shift_fast)
+	$(call hold_session,shift,$(SLOW),7_4_cts_shift_fast.odb,7_cts.odb,7_5_shift_slow)
 	$(call timing,$@,cts,1)
 
 # Detailed routing takes most of an hour on 8 threads, and starts only once global routing has no overflow.

@@ -1,6 +1,6 @@
 set period 50.0
-set scan_inputs [get_ports {rx_data[*] rx_par rx_pl[*] rx_c1j1[*] spi_sck spi_csn spi_mosi tx_fs rst_n}]
 set receive_inputs [get_ports {rx_data[*] rx_par rx_pl[*] rx_c1j1[*]}]
+set asynchronous_inputs [get_ports {spi_sck spi_csn spi_mosi tx_fs rst_n}]
 set scan_outputs [get_ports {tx_data[*] tx_par tx_pl[*] tx_c1j1[*] spi_miso irq_n}]
 
 # CORE CLOCK
@@ -36,8 +36,8 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
 
 # TESTER
-set_input_delay -clock clk -max 10.0 $scan_inputs
-set_input_delay -clock clk -min 0.0 $scan_inputs
+set_input_delay -clock clk -max 10.0 $receive_inputs
+set_input_delay -clock clk -min 0.0 $receive_inputs
 set_input_delay -clock rx_clk -max 10.0 -add_delay $receive_inputs
 set_input_delay -clock rx_clk -min 0.0 -add_delay $receive_inputs
 set_output_delay -clock clk -max 10.0 $scan_outputs
@@ -55,8 +55,11 @@ set_max_delay -ignore_clock_latency 8.573 -from [get_clocks clk] -to [get_clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks rx_clk]
 
 # ASYNCHRONOUS INPUTS
+# The input delay only gives the timer a starting clock, the bound below replaces it, as in func mode. A tester
+# delay here would count into the bound.
+set_input_delay -clock clk 0.0 $asynchronous_inputs
 # SPI, frame sync and reset feed synchronizers or, with the reset synchronizers bypassed, reset pins. The
-# tester holds them still while shifting, so they keep the bound of func mode.
-set_max_delay -ignore_clock_latency 8.573 -from [get_ports {spi_sck spi_csn spi_mosi tx_fs rst_n}]
+# tester holds them still while shifting, so they keep the bound of func mode: pad, wire and reset tree.
+set_max_delay -ignore_clock_latency 8.573 -from $asynchronous_inputs
 # Held while shifting, so they have no hold or removal relation.
-set_false_path -hold -from [get_ports {spi_sck spi_csn spi_mosi tx_fs rst_n}]
+set_false_path -hold -from $asynchronous_inputs
