@@ -55,8 +55,21 @@ global_connect
 set_thread_count $threads
 detailed_route \
     -output_drc $report_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
-check_antennas -report_file $report_dir/antenna.rpt
+
+# ANTENNAS AFTER ROUTING
+# The diodes placed at global route do not foresee every detailed wire. Each round puts a diode beside each
+# gate still over the ratio and routes again; each round reruns the router's first passes.
+for {set round 1} {[set antenna_nets [check_antennas -report_file $report_dir/antenna_$round.rpt]] > 0 && $round <= 3} {incr round} {
+    puts "ROUTE antenna round $round: $antenna_nets nets over the ratio"
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    detailed_route \
+        -output_drc $report_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+}
+set antenna_nets [check_antennas -report_file $report_dir/antenna.rpt]
 set violations [drt::detailed_route_num_drvs]
-puts "ROUTE $violations violations after detailed route"
+puts "ROUTE $violations violations after detailed route, $antenna_nets nets over the antenna ratio"
 
 write_db $flow_dir/9_route.odb
