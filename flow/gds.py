@@ -123,9 +123,57 @@ def finish(in_file, out_file):
     top.shapes(layout.layer(*GATPOLY_FILL)).insert(gatpoly)
     print(f"GDS {activ.count()} fill tiles, Activ {100 * activ.area() / die.area():.1f}% and "
           f"GatPoly {100 * gatpoly.area() / die.area():.1f}% of the die")
+    metal_fill(layout, top, die)
     options = db.SaveLayoutOptions()
     options.write_context_info = False
     layout.write(out_file, options)
+
+
+# METAL FILL
+# The kit's script fills Metal1 to Metal5 with squares on a fixed grid, 1.5 to 2 um from any metal, which leaves the
+# routed logic at 12 to 16% on some layers and the 800 um windows there under 25% (M1Fil.h to M5Fil.h, run s01).
+# Here every free spot of the core that is at least 1 um wide gets fill: 0.42 um from metal (MFil.c), 0.6 um from
+# other fill, in pieces of at most 4 x 4 um on a 5 um grid (MFil.a2 allows 5). Pads, macros and the sensor keep
+# their own metal and get none.
+METALS = [("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67)]
+FILL_PITCH = 5000
+FILL_SIZE = 4000
+FILL_TILE = 250000
+
+
+def metal_fill(layout, top, die):
+    keep_out = db.Region()
+    for instance in top.each_inst():
+        name = instance.cell.name
+        if name.startswith("VIA") or "FILL_CELL" in name:
+            continue
+        if name.startswith("sg13g2_") and not name.startswith(("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler")):
+            continue
+        keep_out.insert(instance.bbox().enlarged(1000, 1000))
+    area = die.enlarged(-75000, -75000)
+    for name, number in METALS:
+        fill_layer = layout.layer(number, 22)
+        sources = [layout.layer(number, 0), layout.layer(number, 2)]
+        no_fill = layout.layer(number, 23)
+        added = db.Region()
+        for x in range(area.left - area.left % FILL_PITCH, area.right, FILL_TILE):
+            for y in range(area.bottom - area.bottom % FILL_PITCH, area.top, FILL_TILE):
+                tile = db.Box(x, y, min(x + FILL_TILE, area.right), min(y + FILL_TILE, area.top))
+                reach = tile.enlarged(1000, 1000)
+                metal = db.Region()
+                for source in sources:
+                    metal += db.Region(top.begin_shapes_rec_touching(source, reach))
+                fill = db.Region(top.begin_shapes_rec_touching(fill_layer, reach))
+                blocked = metal.sized(420) + fill.sized(600) + db.Region(top.begin_shapes_rec_touching(no_fill, reach))
+                blocked += keep_out & db.Region(reach)
+                free = (db.Region(tile) - blocked).sized(-500).sized(500)
+                grid = db.Region()
+                for gx in range(tile.left, tile.right, FILL_PITCH):
+                    for gy in range(tile.bottom, tile.top, FILL_PITCH):
+                        grid.insert(db.Box(gx, gy, gx + FILL_SIZE, gy + FILL_SIZE))
+                added += (free & grid).sized(-500).sized(500)
+        top.shapes(fill_layer).insert(added)
+        print(f"GDS {name} fill: {added.count()} shapes, {100 * added.area() / area.area():.1f}% of the core area")
 
 
 if __name__ == "__main__":
