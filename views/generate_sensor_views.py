@@ -4,7 +4,7 @@ import sys
 
 VIEWS = os.path.dirname(os.path.abspath(__file__))
 # One quarter of the core side, rounded up to the pin grid, so the box is one sixteenth of the core.
-CORE_SIDE = float(sys.argv[1]) if len(sys.argv) > 1 else 2177.28
+CORE_SIDE = float(sys.argv[1]) if len(sys.argv) > 1 else 2181.12   # the core side of runs r07 and r08
 PITCH = 3.36          # common multiple of the Metal2 (0.48) and Metal3 (0.42) pitches and the flow's tracks
 WEST = ['clk', 'rst_n', 'start', 'select', 'busy']
 WEST_Y = [6.72, 13.44, 16.80, 20.16, 23.52]
