@@ -44,15 +44,17 @@ set_output_delay -clock clk -max 10.0 $scan_outputs
 set_output_delay -clock clk -min 0.0 $scan_outputs
 
 # RECEIVE FIFO CROSSINGS
-# No chain crosses between rx_clk and clk, so only the FIFO's functional paths join them. They keep the
-# bound of func mode.
-set_max_delay -ignore_clock_latency 8.573 -from [get_clocks rx_clk] -to [get_clocks clk]
+# No chain crosses between rx_clk and clk, so only the FIFO's functional paths join their registers. Those keep
+# the bound of func mode. The bound names registers, not clocks: the receive pads carry input delays against both
+# clocks, and a clock-wide bound would also cap the scan inputs and chain 0's scan output, which the tester times
+# against the 50 ns shift cycle.
+set_max_delay -ignore_clock_latency 8.573 -from [all_registers -clock rx_clk] -to [all_registers -clock clk]
 # The FIFO's functional paths are not part of the shift path, so they have no hold relation.
-set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks clk]
+set_false_path -hold -from [all_registers -clock rx_clk] -to [all_registers -clock clk]
 # Same bound in the other direction.
-set_max_delay -ignore_clock_latency 8.573 -from [get_clocks clk] -to [get_clocks rx_clk]
+set_max_delay -ignore_clock_latency 8.573 -from [all_registers -clock clk] -to [all_registers -clock rx_clk]
 # The FIFO's functional paths are not part of the shift path, so they have no hold relation.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks rx_clk]
+set_false_path -hold -from [all_registers -clock clk] -to [all_registers -clock rx_clk]
 
 # ASYNCHRONOUS INPUTS
 # The input delay only gives the timer a starting clock, the bound below replaces it, as in func mode. A tester

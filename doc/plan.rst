@@ -806,6 +806,10 @@ Scan is inserted by the flow after synthesis. The RTL declares no scan ports.
   ``RX_RESET`` with ``~test_mode``, so a 1 captured into ``RX_RESET`` has no effect on the
   ``rx_clk`` domain.
 - The scan shift simulation pulses ``clk`` and ``rx_clk`` in separate runs.
+- The tester drives the scan inputs with no hold time after the clock edge at the pads, while the
+  clock tree delays the edge at the first flop of each chain by about 3 ns at the slow corner. The
+  flow's shift-mode hold sessions put one to four delay cells between each scan input's gate and its
+  chain (a scratch session on the r08 tree).
 
 BIST
 ~~~~
@@ -851,7 +855,8 @@ The plan sized the core from kit areas before synthesis:
 The floorplan stage computes the core in the same way from the synthesized cell area and rounds it to
 whole rows of 3.78 um. With the synthesis of the trial placement (run r02) it gave a core of
 2,162.4 um square at 52.9% utilization, smaller than the estimate because the design has fewer cells
-than planned (section Size).
+than planned (section Size). The current RTL (runs r07 and r08) gives 2,181.12 um at 52.8%. The figures
+below were worked out for the 2,162.4 um core; the die stays at 2,950 um, set by the east pad row.
 
 The die is the larger of two sizes:
 
@@ -903,14 +908,21 @@ a channel of its own below it. Pairs stand back to back.
 - The middle of each pin channel takes only repair cells, so the DOUT registers sit beside the pins
   and the channel keeps room for its wires. DOUT registers hang on the macro's own leaf buffer.
 - The receive bus crosses the west stack on Metal5 over the macros or through the channels.
+- Global routing counts capacity in square cells of 7.2 um (15 Metal2 pitches) from the die origin.
+  A cell cut by a macro edge keeps only the part outside the macro, and every pin on that edge falls
+  into it. Each pin edge, the west stack's east edge and the east stack's west edge therefore cut
+  their cells 0.6 um deep. The west stack's pairs move by up to half a cell from the even spread, and
+  the stacks stand up to one cell off the core edge. Run r07 cut two pin edges 5 um deep and
+  overflowed at their channel mouths; r08, aligned, routed with no overflow.
 
 Sensor keep-out and routing layers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The sensor box ``tpp_sensor`` is placed in the northeast corner of the core and obstructs Metal1 to
-  Metal5. Its LEF is 560 x 560 um, about one quarter of the planned 2,242 um core side. One sixteenth of
-  the 2,162.4 um core would be 540.6 um square, so the box covers 560^2 / 2,162.4^2 = 1/14.9 of the
-  core, while utilization counts one sixteenth.
+  Metal5. Its LEF is one quarter of the core side rounded up to the 3.36 um pin grid: 547.68 x
+  547.68 um for the 2,181.12 um core of runs r07 and r08, so the box covers 547.68^2 / 2,181.12^2 =
+  1/15.9 of the core, while utilization counts one sixteenth. ``views/generate_sensor_views.py``
+  writes the LEF and the Liberty views for a given core side.
 - Sensor pins lie on 3.36 um multiples: ``clk``, ``rst_n``, ``start``, ``select`` and ``busy`` on
   Metal3 at the west edge, ``result[11:0]`` on Metal2 at the south edge. VSS is a Metal5 band at
   y = 10 to 20 um and VDD at y = 540 to 550 um. Its Liberty timing is an estimate.
