@@ -54,13 +54,13 @@ foreach inst [$block getInsts] {
 }
 if {$slow} {
     # The SRAMs' input slew limit tightens from 0.595 ns at the slow corner to 0.476 ns at the typical one and
-    # 0.38 ns at the fast one, while repair runs only at the slow corner. Their inputs are held to 0.45 ns here,
-    # below the typical corner's limit, since a slew shrinks at the faster corners (s01 read 0.84 ns at typical
-    # and 0.64 ns at fast on one pin).
-    set_max_transition 0.45 [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] -filter "direction == input"]
+    # 0.38 ns at the fast one, while repair runs only at the slow corner (s01 read 0.84 ns at typical and 0.64 ns
+    # at fast on one B_DIN pin). A slew margin of 25% holds them to 0.45 ns here, and the cells' own 2.5 ns limit
+    # to 1.9 ns. OpenSTA takes no set_max_transition on pins.
+    set slew_margin 25
     # Test mode is held at 0 by the SDC, so the resizer skips its net unless the case is lifted.
     unset_case_analysis [get_ports test_mode]
-    repair_design -slew_margin 10 -cap_margin 10
+    repair_design -slew_margin $slew_margin -cap_margin 10
     set_case_analysis 0 [get_ports test_mode]
     repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -skip_last_gasp
 }
