@@ -37,6 +37,62 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers 150 -apply_ndr none -dont_use_dummy_load -repair_clock_nets
 
+# LONG CLOCK NETS
+# The tree builder hangs a few registers and leaf buffers straight on an upper-level buffer far away: in r08
+# clkbuf_7_118_0 drove three registers 530 um off, with 0.27 ns of slew at their clock pins at the typical corner,
+# where sign-off allows 150 ps. A clock net with a register or macro clock pin more than 200 um from its driver
+# gets a buffer at the centre of its loads.
+proc clock_output {inst} {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} { return X }
+    if {[string match sg13g2_inv_* $master]} { return Y }
+    if {[string match sg13g2_slgcp_* $master]} { return GCLK }
+    return ""
+}
+proc location_um {inst} { return [lmap value [$inst getLocation] { ord::dbu_to_microns $value }] }
+set clock_roots [list $core_clock [[[$block findInst u_pad_rx_clk] findITerm p2c] getNet]]
+set pending $clock_roots
+set long_nets {}
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set driver [$net getFirstOutput]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lappend loads $iterm
+        set output [clock_output [$iterm getInst]]
+        if {$output ne ""} {
+            set next [[[$iterm getInst] findITerm $output] getNet]
+            if {$next ne "NULL"} { lappend pending $next }
+        }
+    }
+    if {$driver eq "NULL" || $net in $clock_roots || [clock_output [$driver getInst]] eq ""} continue
+    lassign [location_um [$driver getInst]] driver_x driver_y
+    # Only register and macro clock pins count: a trunk buffer drives its children from afar by design.
+    set reach 0.0
+    foreach iterm $loads {
+        if {[clock_output [$iterm getInst]] ne ""} continue
+        lassign [location_um [$iterm getInst]] x y
+        set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+    }
+    if {$reach > 200.0} { lappend long_nets [list $net $loads $reach] }
+}
+set serial 0
+foreach entry $long_nets {
+    lassign $entry net loads reach
+    set xs [lmap iterm $loads { lindex [location_um [$iterm getInst]] 0 }]
+    set ys [lmap iterm $loads { lindex [location_um [$iterm getInst]] 1 }]
+    set centre [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    set names [lmap iterm $loads { expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"} }]
+    puts [format "CTS %s reaches %.0f um to %d loads: buffer at %.0f %.0f" [$net getName] $reach [llength $loads] {*}$centre]
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $names -location $centre \
+        -buffer_name clock_reach_$serial -net_name clock_reach_net_$serial
+    incr serial
+}
+puts "CTS [llength $long_nets] long clock nets split"
+detailed_placement
+
 # SRAMS ON THEIR LEAF BUFFERS
 # Each wrapper's DOUT registers are found from the macro's DOUT pins, through repair buffers. The macro's clock
 # pins join the least loaded leaf nets of those registers, one pin a net, while a net stays within the fanout limit.
@@ -190,14 +246,7 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings
 
-# The tree is walked from each clock source through buffers, inverters and clock gates.
-proc clock_output {inst} {
-    set master [[$inst getMaster] getName]
-    if {[string match sg13g2_buf_* $master]} { return X }
-    if {[string match sg13g2_inv_* $master]} { return Y }
-    if {[string match sg13g2_slgcp_* $master]} { return GCLK }
-    return ""
-}
+# The tree is walked from each clock source through buffers, inverters and clock gates (clock_output above).
 set pending [list $core_clock [[[$block findInst u_pad_rx_clk] findITerm p2c] getNet] \
     [[[$block findInst u_core.u_txasm.u_txclk_gate] findITerm X] getNet]]
 set trunk {}
