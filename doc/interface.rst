@@ -233,8 +233,9 @@ edge). A frame starts when ``spi_csn`` falls and ends when it rises.
 
 The port fetches the first word when the address LSB is sampled, and each later word at bit 24 of
 the word before. A fetch therefore has 8 bit periods, about 97 ``clk`` cycles at 10 MHz, and every
-unit acknowledges within 64 cycles. From the fetch to the read buffer a register read takes 3 cycles
-(decode, then word select), a COUNT read about 8 and a MEM read about 6. A fetch of a word that the
+unit acknowledges within 64 cycles. From the fetch to the read buffer a register read takes 4 cycles
+(decode, word select within each alarm kind, then the join of the kinds and the control value), a
+COUNT read about 8 and a MEM read about 6. A fetch of a word that the
 host never clocks out has no side effect.
 
 After the last ``spi_sck`` fall of a word, MISO shows the MSB of the next prefetched word. MISO is 0

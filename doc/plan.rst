@@ -690,6 +690,10 @@ Clocks
   38.88 MHz). With a fanout of at most 8 a trunk net stays well below.
 - Clock gates (``sg13g2_slgcp_1`` behind ``tpp_clock_gate``, test enable on ``scan_en``) sit on
   register groups with a common enable, such as alarm words, the mode table and idle pipeline stages.
+- Leaf clusters hold at most 8 sinks within 60 um (the kit's fanout limit binds clocks too). The tree
+  builder hangs a few sinks straight on upper-level buffers; a clock net that reaches more than
+  200 um from its driver to a clock pin gets a ``sg13g2_buf_16`` at the centre of its loads, since a
+  clock pin's slew is held to 150 ps at the typical corner (run r08 had 9 pins over, up to 0.27 ns).
 
 Transmit frame sync
 ~~~~~~~~~~~~~~~~~~~
@@ -1036,6 +1040,12 @@ derate. Hold is checked at the slow and fast corners with 50 ps uncertainty.
      - one cycle from eight capture registers up to 2 mm apart
    * - interrupt tree
      - two registered stages, one per 32-bit alarm word and one at the top
+   * - register read and alarm clear
+     - the 60 alarm words spread over the die (run r08: -3.12 ns on the read and -1.46 ns on the
+       clear after routing, -1.11 and -1.07 ns after one ECO round). The read selects the words of
+       each alarm kind in one registered stage and joins the kinds in the next. Each word's clear
+       match is registered from the SPI port's next address, which is known 32 bit periods before
+       the commit, so only the commit crosses the die in the commit cycle
    * - receive input
      - 11.6 ns input delay against ``rx_clk`` at its pin on 25.717 ns, which leaves 13.9 ns for the
        pad, wire and capture. The minimum input delay is 0, so the receive inputs need about the

@@ -73,6 +73,7 @@ module tpp_regs #(
   logic        read_request;
   logic        write_commit;
   logic [14:0] access_address;
+  logic [14:0] next_address;
   logic [31:0] write_data;
   logic        word_start;
   logic [31:0] read_buffer_q;
@@ -88,6 +89,7 @@ module tpp_regs #(
     .read_request   (read_request),
     .write_commit   (write_commit),
     .access_address (access_address),
+    .next_address   (next_address),
     .write_data     (write_data),
     .read_data      (read_buffer_q),
     .word_start     (word_start)
@@ -300,7 +302,7 @@ module tpp_regs #(
   logic [3:0]  mem_sel_q;
   logic [8:0]  mem_addr_q;
   logic [31:0] mem_wdata_q;
-  logic [1:0]  register_wait_q;
+  logic [2:0]  register_wait_q;
   logic [31:0] register_value_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -320,7 +322,7 @@ module tpp_regs #(
     end else begin
       cnt_req_q <= 1'b0;
       mem_req_q <= 1'b0;
-      register_wait_q <= {register_wait_q[0], 1'b0};
+      register_wait_q <= {register_wait_q[1:0], 1'b0};
 
       if (read_request) begin
         read_buffer_q <= '0;
@@ -338,11 +340,11 @@ module tpp_regs #(
         end else if (is_count || is_memory) begin
           read_error_q <= 1'b1;
         end else begin
-          register_wait_q <= 2'b01;
+          register_wait_q <= 3'b001;
         end
       end
 
-      if (register_wait_q[1]) begin
+      if (register_wait_q[2]) begin
         read_buffer_q <= register_value_q;
       end
 
@@ -435,13 +437,30 @@ module tpp_regs #(
     end
   end
 
+  // A write's address is known 32 SPI bits before its commit and becomes the access address in the commit
+  // cycle. Each word's address match is registered from the next access's address, so only the commit itself
+  // crosses the die in the commit cycle.
+  logic [ALARM_BITS*GROUPS-1:0] clear_match_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_match_q <= '0;
+    end else begin
+      for (int k = 0; k < ALARM_BITS; k++) begin
+        for (int g = 0; g < GROUPS; g++) begin
+          clear_match_q[GROUPS * k + g] <= next_address == 15'h0100 + 15'(16 * k + g);
+        end
+      end
+    end
+  end
+
   for (genvar k = 0; k < ALARM_BITS; k++) begin : g_kind
     for (genvar g = 0; g < GROUPS; g++) begin : g_group
       logic word_set;
       logic word_clear;
 
       assign word_set   = alarm_address_valid & alarm_kinds_q[k] & (alarm_addr_q[8:5] == 4'(g));
-      assign word_clear = write_commit & is_alarm & (register_index == 8'h00 + 8'(16 * k + g));
+      assign word_clear = write_commit & clear_match_q[GROUPS * k + g];
 
       tpp_alarm_word u_word (
         .clk        (clk),
@@ -514,38 +533,58 @@ module tpp_regs #(
     endcase
   end
 
-  // The alarm words lie all over the die, so a register read is decoded in one cycle and selected in the
-  // next. A read is fetched eight SPI bits before its first bit leaves, so the two cycles cost nothing.
+  // The alarm words lie all over the die, so a register read is decoded in one cycle, each alarm kind's words
+  // are selected in the next and the kinds and the control value are joined in the third. A read is fetched
+  // eight SPI bits before its first bit leaves, so the three cycles cost nothing.
   logic                         read_control_q;
+  logic                         read_control_late_q;
   logic [31:0]                  control_value_q;
+  logic [31:0]                  control_value_late_q;
   logic [ALARM_BITS*GROUPS-1:0] alarm_select_q;
+  logic [27:0]                  kind_value_q [ALARM_BITS];
+  logic [27:0]                  kind_value [ALARM_BITS];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_control_q   <= 1'b0;
-      control_value_q  <= '0;
-      alarm_select_q   <= '0;
-      register_value_q <= '0;
-    end else begin
-      read_control_q  <= is_control;
-      control_value_q <= control_value;
-      for (int k = 0; k < ALARM_BITS; k++) begin
-        for (int g = 0; g < GROUPS; g++) begin
-          alarm_select_q[GROUPS * k + g] <= is_alarm && register_index == 8'h00 + 8'(16 * k + g);
+  always_comb begin
+    for (int k = 0; k < ALARM_BITS; k++) begin
+      kind_value[k] = '0;
+      for (int g = 0; g < GROUPS; g++) begin
+        if (alarm_select_q[GROUPS * k + g]) begin
+          kind_value[k] = kind_value[k] | alarm_bits[k][g];
         end
       end
-      register_value_q <= read_control_q ? control_value_q : alarm_value;
     end
   end
 
   always_comb begin
     alarm_value = '0;
     for (int k = 0; k < ALARM_BITS; k++) begin
-      for (int g = 0; g < GROUPS; g++) begin
-        if (alarm_select_q[GROUPS * k + g]) begin
-          alarm_value = alarm_value | {4'd0, alarm_bits[k][g]};
-        end
+      alarm_value = alarm_value | {4'd0, kind_value_q[k]};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_control_q       <= 1'b0;
+      read_control_late_q  <= 1'b0;
+      control_value_q      <= '0;
+      control_value_late_q <= '0;
+      alarm_select_q       <= '0;
+      register_value_q     <= '0;
+      for (int k = 0; k < ALARM_BITS; k++) begin
+        kind_value_q[k] <= '0;
       end
+    end else begin
+      read_control_q       <= is_control;
+      read_control_late_q  <= read_control_q;
+      control_value_q      <= control_value;
+      control_value_late_q <= control_value_q;
+      for (int k = 0; k < ALARM_BITS; k++) begin
+        for (int g = 0; g < GROUPS; g++) begin
+          alarm_select_q[GROUPS * k + g] <= is_alarm && register_index == 8'h00 + 8'(16 * k + g);
+        end
+        kind_value_q[k] <= kind_value[k];
+      end
+      register_value_q <= read_control_late_q ? control_value_late_q : alarm_value;
     end
   end
 

@@ -11,6 +11,7 @@ module tpp_spi_slave (
   output logic        read_request,
   output logic        write_commit,
   output logic [14:0] access_address,
+  output logic [14:0] next_address,  // the address that the next word's access will carry
   output logic [31:0] write_data,
   input  logic [31:0] read_data,
   output logic        word_start
@@ -165,6 +166,7 @@ module tpp_spi_slave (
   assign read_request   = read_request_q;
   assign write_commit   = write_commit_q;
   assign access_address = access_address_q;
+  assign next_address   = address_q;
   assign write_data     = write_data_q;
   assign word_start     = word_start_q;
 
