@@ -57,6 +57,14 @@ foreach name $short_pins {
     puts [format "HOLD %s %s: %d delay cells, hold slack %.3f ns" $mode $name $added $slack]
 }
 detailed_placement
+# In shift mode the reset synchronizers are bypassed and rst_n reaches every register through the reset tree,
+# bounded to 8.573 ns from the pad. Routing and the ECO took about 2.5 ns of that slack in r08 (+2.31 ns on a
+# tree, -0.16 ns after the ECO), so the slow session keeps 2.5 ns of setup margin in shift mode.
+if {$mode eq "shift" && $corner eq $slow_corner} {
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin 2.5 -skip_buffer_removal -skip_last_gasp
+    detailed_placement
+}
 if {$mode eq "func" && $corner eq $slow_corner} {
     estimate_parasitics -placement
     repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -skip_last_gasp
