@@ -98,3 +98,13 @@ estimated parasitics.
      - n/a
      - 26,682
      - ``r07_regs_pipeline_groute.rst``
+   * - r08
+     - b4c4f15 (flow), 1c11670 (RTL)
+     - detailed route; ECO round at slow
+     - -3.124 routed; -1.112 after the ECO
+     - -168.357; -47.570
+     - 0.013 (slow), 0.002 (fast)
+     - 0
+     - 0 (router)
+     - 26,682
+     - ``r08_gcell_alignment.rst``

@@ -63,3 +63,33 @@ Read on the routed database at the typical corner, nine clock pins exceed sign-o
 buffer at the centre of any clock net that reaches over 200 um to a clock pin (commit 559a7b6); on
 r08's placement that splits 21 nets and brings the worst clock-pin slew at the tree stage from
 0.507 ns to 0.147 ns at the slow corner.
+
+ECO
+---
+
+One ECO round at the slow corner on the routed database (the flow's eco stage run by hand in
+``build/flow``, 6 threads), then the fast corner's check:
+
+.. code-block:: text
+
+   ECO slow_1p08V_125C setup WNS -3.124 ns, hold WNS 0.013 ns before
+   [INFO RSZ-0034] Found 349 slew violations.
+   [INFO RSZ-0036] Found 79 capacitance violations.
+   [INFO RSZ-0038] Inserted 121 buffers in 358 nets.
+   ECO 295 cells changed, 757 nets rerouted
+   ECO 0 violations after detailed route, 0 nets over the antenna ratio
+   ECO fast_1p32V_m40C setup WNS 3.089 ns, hold WNS 0.002 ns before
+   TIMING eco func  slow  setup WNS -1.112 TNS -47.570  hold WNS 0.152
+   TIMING eco func  fast  setup WNS  3.089              hold WNS 0.002
+   TIMING eco shift slow  setup WNS -0.163              hold WNS -1.459 (7 endpoints, r08 has no scan-input delay cells)
+
+The fast round found no hold miss, so it did not route again, and the second reroute that stopped r06
+(DRT-0206) did not arise. The first ECO try stopped at once: ``set_max_transition`` takes no pins
+(STA-0100); the SRAM inputs are now held through a 25% slew margin (commit a2097fa).
+
+After the round, 17 endpoints missed setup: one alarm-read bit (-1.112 ns) and the 16 bits of one alarm
+word's clear (-1.074 ns from the access address). Both were changed in the RTL (commit bd1e912): the read
+selects each alarm kind's words in a registered stage and joins them in the next, and each word's clear
+match is registered from the SPI port's next address. In shift mode the reset tree from ``rst_n`` missed
+its 8.573 ns bound by 0.163 ns (a chain of ``sg13g2_buf_1``); the tree stage now keeps 2.5 ns of shift
+setup margin (commit 1166d5e).
