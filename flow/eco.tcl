@@ -87,6 +87,20 @@ foreach inst $changed {
     }
 }
 
+# A database that an ECO round has routed keeps its clock trunks' wires where the router moved them, while their
+# guides stay those of global routing. Routing such a database again left trunk nets open: in s02 and s03 the
+# second round stopped with DRT-0206 on 135 nets, every one of them on the clock_trunk rule (run s02). From the
+# second round on, the trunk nets are therefore routed again from their guides.
+if {[odb::dbBoolProperty_find $block eco_routed] ne "NULL"} {
+    set trunk_nets 0
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            dict set touched $net 1
+            incr trunk_nets
+        }
+    }
+    puts "ECO $trunk_nets clock trunk nets routed again, since an earlier round routed this database"
+}
 puts "ECO [llength $changed] cells changed, [dict size $touched] nets rerouted"
 foreach net [dict keys $touched] {
     set wire [$net getWire]
@@ -110,6 +124,7 @@ for {set round 1} {[set antenna_nets [check_antennas]] > 0 && $round <= 3} {incr
         -output_drc $report_dir/eco_drc_$corner.rpt -droute_end_iter 64 -verbose 1
 }
 check_placement -verbose
+if {[odb::dbBoolProperty_find $block eco_routed] eq "NULL"} { odb::dbBoolProperty_create $block eco_routed 1 }
 puts "ECO [drt::detailed_route_num_drvs] violations after detailed route, $antenna_nets nets over the antenna ratio"
 
 write_db $::env(OUTPUT_DB)
