@@ -1113,3 +1113,11 @@ release of the ``clk`` domain. In the RTL the reset word, with ``tx_clk`` low, s
 about 12 ``clk`` cycles after the release while the transmit pipeline fills. The first words of the
 first frame after reset, its C1/J0 marker among them, are not sent. That frame comes before the first
 alignment to ``tx_fs``.
+
+
+RTL freeze
+----------
+
+The RTL (``rtl/``) is frozen at commit bd1e912, whose register-read and alarm-clear pipelining were the
+last changes that the routed results called for (run r08). A later RTL change needs a reason from a
+report, a review or a failing test, and is made as an ECO on the frozen design's database.

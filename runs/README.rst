@@ -108,3 +108,23 @@ estimated parasitics.
      - 0 (router)
      - 26,682
      - ``r08_gcell_alignment.rst``
+   * - s02
+     - 559a7b6, a2097fa (ECO)
+     - ECO second round (DRT-0206)
+     - -2.954 routed
+     - -146.547
+     - -0.102 (fast, routed)
+     - 0
+     - 0 (router)
+     - 26,682
+     - ``s02_eco_stop.rst``
+   * - s03
+     - c9c295e (RTL bd1e912)
+     - sign-off, every check
+     - -0.607
+     - -1.097
+     - 0.180 (slow), 0.028 (fast); shift -0.171 (fast)
+     - 0
+     - 0 (router); 2,476 deck markers
+     - 27,005
+     - ``s03_signoff.rst``

@@ -11,35 +11,37 @@ memory BIST.
 
 ![Routed layout](runs/layout.png)
 
-**Status: not signed off.** The chip is built at full size from RTL to GDS, and the testbench passes
-every run. The first full sign-off run (s01) passed 21 checks, LVS, gate-level simulation, equivalence,
-power and IR drop among them, and failed on timing, electrical limits, antennas, fill density and the
-mutant bar. Each open item stands in `signoff/pending` with its figure.
+**Status: not signed off.** The chip is built at full size from RTL to GDS by `make signoff` from a clean
+checkout, and the testbench passes every run. The latest full sign-off run (s03) passed 23 checks, among them
+LVS, gate-level simulation, equivalence, crossings, power and IR drop, and failed on setup by 0.607 ns on 8
+endpoints, one scan input's hold, electrical limits, one antenna net and DRC (fill shape rules and one NWell
+spacing between SRAMs). Each open item stands in `signoff/pending` with its figure. RTL freeze is declared at
+commit bd1e912.
 
 ## Targets and results
 
-Each figure names the run that made it; the runs are described in `runs/`. Figures of s01 come from the
-layout of commit 0a74006 (the routed database of r05, ECO skipped). Since then the register read path
-that limited routed setup has been pipelined in the RTL (commit 1c11670), the ECO stage has been mended
-(r06) and the fill extended into the core; no full sign-off run has judged those changes yet. Bench,
-coverage and mutant figures are from commit 1c11670.
+Each figure names the run that made it; the runs are described in `runs/`. Figures of s03 come from the
+layout that commit c9c295e builds (RTL of commit bd1e912); later commits change only documents and
+`signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| cells (synthesized, ALARM_BITS = 5) | about 31,000 | 26,515 (5,732 flops); 39,501 placed with tree, hold and repair cells | r02, s01 |
-| utilization at the floorplan | 53% | 52.9% | r02, s01 |
-| throughput, core cycles per received word | at most 3.0 | 2.9993, no word lost | s01, bench at 1c11670 |
-| setup at slow 1.08 V 125 C, after placement | WNS >= -0.43 ns (5% of 8.573 ns) | +0.055 ns | r03 |
-| setup at slow, routed, sign-off parasitics | >= 0 | -2.420 ns (54 endpoints) | s01 |
-| hold at slow and fast, routed | >= 0 | func -0.056 ns; shift -2.177 ns | s01 |
-| clock insertion from the pad / skew, slow | < 3.5 ns / < 0.6 ns | 2.65 to 3.03 ns / 0.38 ns | s01 (own check) |
-| static IR drop at 1.25 x peak | < 2% per rail | VDD 0.94%, VSS 0.71% (0.75% at the workload's 109.5 mW) | s01 |
-| supply current density at 1.25 x peak | < 60% of the LEF DC limit | worst 57% (a Metal1 rail); straps, vias, ring and pads at most 28% | s01 (own check) |
-| clock trunk at double width and spacing | every trunk net | Metal3 and Metal4 at 0.4 um; Metal2 pin-access segments at 0.2 um | s01 (own check) |
-| clock trunk charging current | < 60% of the DC limit at its width | at most 4.3% | s01 (own check) |
-| mutants caught | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 100% (20 of 20) | bench at 1c11670 |
-| line and branch coverage | 90% | 99.8% and 99.7% | s01 |
-| sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL, 21 checks passed | s01 |
+| cells (synthesized, ALARM_BITS = 5) | about 31,000 | 27,005 (6,092 flops); 40,490 placed with tree, hold and repair cells | s03 |
+| utilization at the floorplan | 53% | 52.91% | s03 (own check) |
+| throughput, core cycles per received word | at most 3.0 | 2.9993, no word lost | s03 |
+| setup at slow 1.08 V 125 C, routed, sign-off parasitics | >= 0 | -0.607 ns (8 endpoints, TNS -1.097 ns) | s03 |
+| hold at slow and fast, routed | >= 0 | func +0.180 (slow), +0.028 (fast); shift -0.171 ns on one scan input (fast) | s03 |
+| clock insertion from the pad / skew, slow | < 3.5 ns / < 0.6 ns | 2.737 to 3.073 ns / 0.336 ns | s03 (own check) |
+| clock-pin slew at typical | at most 150 ps | 79 ps | s03 |
+| static IR drop at 1.25 x peak | < 2% per rail | VDD 0.955%, VSS 0.742% (0.76% at the workload's 112.8 mW) | s03 |
+| supply current density at 1.25 x peak | < 60% of the LEF DC limit | worst 52.9% (a Metal1 rail) | s03 (own check) |
+| clock trunk at double width and spacing | every trunk net | Metal3 to Metal5 at 0.4 um; Metal2 pin-access segments at 0.2 um on 410 of 420 nets | s03 (own check) |
+| clock trunk charging current | < 60% of the DC limit at its width | at most 9.3% | s03 (own check) |
+| scan shift through all 8 chains, final netlist | pass | pass | s03 (own check) |
+| memory BIST on the final netlist, planted fault seen | pass | pass | s03 (own check) |
+| mutants caught | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 100% (20 of 20) | s03 |
+| line and branch coverage | 90% | 99.7% and 99.6% | s03 |
+| sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL, 23 checks passed | s03 |
 
 ## Building and testing
 
@@ -80,23 +82,27 @@ under `$FLOW_HOME`, used where they lie.
 
 ## Open items
 
-Closed: function (bench, coverage, gate-level simulation, equivalence with the RTL), LVS, power grid
-connectivity, IR drop and current density, clock insertion and skew, crossings, constraints and
-exceptions, utilization and throughput.
+Closed in s03: function (bench, coverage, mutants, gate-level simulation, equivalence with the RTL), LVS,
+crossings, constraints and exceptions, power grid connectivity, IR drop and current density, clock
+insertion, skew and clock-pin slew, scan shift, reset, memory BIST, utilization and throughput, and the
+fill density of every 800 um window.
 
-Open, with figures in `signoff/pending`: routed setup and hold (the ECO stage that repairs them is
-being brought to sign-off parasitics), slew and capacitance limits, one clock pin's slew at the
-typical corner, 43 antenna nets (none after the r06 ECO reroute), metal fill density in 800 um windows,
-single-width Metal2 segments on the clock trunk, and the recorded figures. Activ and GatPoly density
-pass the kit's density deck since r06. The routing check's
-top-layer item counts the 54 bond pads on TopMetal2 as signal wiring. The cell count stays about 4,500
-below the plan's 31,000 with ALARM_BITS at its largest accepted value, and no function was added to
-close the gap. RTL freeze has not been declared.
+Open, with figures in `signoff/pending`:
 
-The rebuild on the current RTL (r07) stops at global route with 17 overflowing edges at two pin-channel
-mouths, one beside each SRAM stack, so the current commit has no routed layout yet; the layout figures
-above are from the previous RTL. The sensor box (544.32 um) is 0.2% under one sixteenth of the current
-2181.12 um core.
+- setup at slow, -0.607 ns on 8 endpoints after one ECO round at each corner; another slow round is next;
+- shift-mode hold on one scan input (-0.171 ns at fast);
+- slew and capacitance misses after the ECO (72 and 28 pins at slow), cause not yet found;
+- one antenna net at a scan-input gate;
+- DRC: the core's metal fill makes shapes with 0.3 um necks (MxFil.a1, MxFil.b), and two back-to-back
+  SRAMs of the east stack stand 0.46 um apart since their routing-cell alignment (NW.b1); the fix for the
+  second needs a rebuild from the floorplan;
+- the clock trunk's Metal2 pin-access segments at single width (own check);
+- the routing check's top-layer item, which counts the 54 bond pads on TopMetal2 as signal wiring
+  (the limit misstates the requirement for a padded chip's ports);
+- the recorded figures (`runs/signoff.csv`).
+
+The cell count stays about 4,000 below the plan's 31,000 with ALARM_BITS at its largest accepted value, and
+no function was added to close the gap.
 
 Known weaknesses, found by the bench, the mutant analysis or by reading:
 
@@ -110,3 +116,5 @@ Known weaknesses, found by the bench, the mutant analysis or by reading:
 - The transmit checker checks content and pointer rules, not a fixed pointer value, since the
   specification leaves start time and justification timing to the implementation within those rules.
 - The sensor's views are estimates, and the sensor has no layout of its own.
+- A second ECO route of a routed database leaves clock trunk nets open unless they are routed again
+  from their guides (runs s02, s03); the ECO does so from its second round on.
