@@ -29,6 +29,45 @@ foreach inst [$block getInsts] {
 }
 puts "CTS [llength $detached] SRAM clock pins detached"
 
+# CLOCK INVERTERS
+# Synthesis gives the transmit side's falling-edge registers an sg13g2_inv_1 on the clock, which the tree builder
+# copies onto each of their leaves (repair_clock_inverters). Its output pin stands 0.23 um beside its input, so no
+# access to the input at the trunk rule's width keeps the rule's spacing from the output's landing (run s11: 0.195
+# um at one copy). Every inverter on the clock network is made an sg13g2_inv_4 before the tree is built, so that
+# the tree is balanced with it: its input is a bar 1.52 um long and its output has landings on both sides of it,
+# so one of them stays 0.42 um clear of any access to the input. Its leaf holds registers only, which it drives
+# with a faster edge than the inv_1.
+set clock_inverter sg13g2_inv_4
+set pending [list $core_clock [[[$block findInst u_pad_rx_clk] findITerm p2c] getNet] \
+    [[[$block findInst u_core.u_txasm.u_txclk_gate] findITerm X] getNet]]
+set seen [dict create]
+set resized 0
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set output ""
+        foreach {pattern pin} {sg13g2_buf_* X sg13g2_inv_* Y sg13g2_slgcp_* GCLK} {
+            if {[string match $pattern $master]} { set output $pin }
+        }
+        if {$output eq ""} continue
+        if {[string match sg13g2_inv_* $master] && $master ne $clock_inverter} {
+            puts "CTS clock inverter [$inst getName] from $master to $clock_inverter"
+            $inst swapMaster [[ord::get_db] findMaster $clock_inverter]
+            incr resized
+        }
+        set next [[$inst findITerm $output] getNet]
+        if {$next ne "NULL"} { lappend pending $next }
+    }
+}
+puts "CTS $resized clock inverters resized to $clock_inverter"
+detailed_placement
+
 # TREE
 # Liberty's fanout limit of 8 binds the clock too, so leaf clusters hold 8 sinks at most. The root from the south
 # pad runs 2 mm to the far corners, buffered every 150 um. Non-default rules are assigned below, on the trunk only.

@@ -34,7 +34,7 @@ PDN_INPUTS = $(COMMON) flow/pdn.tcl $(FLOW_DIR)/4_scan.odb
 GLOBAL_PLACE_INPUTS = $(COMMON) flow/global_place.tcl flow/scan_stitch.tcl constraints/func.sdc $(FLOW_DIR)/5_pdn.odb
 PLACE_INPUTS = $(COMMON) flow/place.tcl constraints/func.sdc $(FLOW_DIR)/6_1_global_place.odb
 CTS_INPUTS = $(COMMON) flow/cts.tcl flow/hold.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_DIR)/6_place.odb
-ROUTE_INPUTS = $(COMMON) flow/route.tcl constraints/func.sdc $(FLOW_DIR)/7_cts.odb
+ROUTE_INPUTS = $(COMMON) flow/route.tcl flow/trunk_wire.tcl constraints/func.sdc $(FLOW_DIR)/7_cts.odb
 # The clock trunk is widened and its neighbours routed clear of it at the start of the ECO, and held fixed in its
 # rounds (flow/trunk*.tcl).
 TRUNK = $(sort $(wildcard flow/trunk*.tcl))

@@ -8,6 +8,14 @@ set_input_delay -clock clk 0.0 [get_ports scan_en]
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 set block [ord::get_db_block]
+source flow/trunk_wire.tcl
+
+# TRUNK CELLS
+# Trunk cells clear of the grid's via stacks, and the cells beside them legalized with a site of padding, while
+# the trunk cells stay locked (place_trunk_cells in flow/trunk_wire.tcl).
+place_trunk_cells $report_dir/trunk_cells.txt
+set locked_trunk [lmap inst [dict keys [trunk_cells]] { expr {[$inst getPlacementStatus] eq "LOCKED" ? $inst : [continue]} }]
+check_placement -verbose
 
 # GLOBAL ROUTE
 # Crowding Metal2 slows detailed routing most, so it keeps a third of its tracks for pin access. The layers
@@ -72,4 +80,5 @@ set antenna_nets [check_antennas -report_file $report_dir/antenna.rpt]
 set violations [drt::detailed_route_num_drvs]
 puts "ROUTE $violations violations after detailed route, $antenna_nets nets over the antenna ratio"
 
+foreach inst $locked_trunk { $inst setPlacementStatus PLACED }
 write_db $flow_dir/9_route.odb

@@ -342,49 +342,89 @@ foreach piece $pieces {
 }
 
 # NOTCHES
-# A widened segment closer than the layer's spacing to a shape of its own net leaves a notch, unless one shape of
-# the net fills the gap between them. Such a piece stays narrow, and the others are tried again without it.
+# Widening adds metal only where the widened shape reaches past the shapes of its own net that stay. Each added
+# part closer than the layer's spacing to another shape of the net leaves a notch, unless the shapes that stay and
+# the widened shape cover the gap between them together. Such a piece stays narrow, and the others are tried again
+# without it. (Run s11 kept three pieces that this finds clean: two lay wholly inside, or flush with, wider shapes
+# of their own net, and one met them at an existing corner; shapes were compared in pairs then.)
 proc present {source} {
     global pieces
     if {![llength $source]} { return 1 }
     lassign $source piece_index state
     return [expr {([lindex $pieces $piece_index 5] eq "") == ($state eq "widened")}]
 }
-set changed 1
-while {$changed} {
-    set changed 0
-    dict for {piece_index shapes} $same_net {
-        if {[lindex $pieces $piece_index 5] ne ""} continue
-        foreach widened [dict get $widened_shapes $piece_index] {
-            set layer [[lindex $widened 0] getName]
-            set minimum [[lindex $widened 0] getSpacing]
-            lassign [lrange $widened 1 4] ax1 ay1 ax2 ay2
-            foreach shape $shapes {
-                lassign $shape shape_layer box source
-                if {$shape_layer ne $layer || ![present $source]} continue
-                set distance [box_distance [list $ax1 $ay1 $ax2 $ay2] $box]
+proc subtract_boxes {boxes cuts} {
+    foreach cut $cuts {
+        set boxes [concat {*}[lmap box $boxes { subtract_box $box $cut }]]
+    }
+    return $boxes
+}
+proc notch_of {piece_index} {
+    global widened_shapes same_net
+    foreach widened [dict get $widened_shapes $piece_index] {
+        set layer [[lindex $widened 0] getName]
+        set minimum [[lindex $widened 0] getSpacing]
+        set own [lrange $widened 1 4]
+        set shapes {}
+        foreach shape [dict get $same_net $piece_index] {
+            lassign $shape shape_layer box source
+            if {$shape_layer eq $layer && [present $source]} { lappend shapes $box }
+        }
+        # A shape wholly inside another (a via landing inside a wide segment) has no edge of its own.
+        set candidates [concat $shapes [list $own]]
+        set outer {}
+        set shape_index -1
+        foreach box $shapes {
+            incr shape_index
+            lassign $box x1 y1 x2 y2
+            set inside 0
+            set cover_index -1
+            foreach cover $candidates {
+                incr cover_index
+                if {$cover_index == $shape_index} continue
+                lassign $cover cx1 cy1 cx2 cy2
+                if {$cx1 <= $x1 && $cy1 <= $y1 && $cx2 >= $x2 && $cy2 >= $y2 && ($cover ne $box || $cover_index < $shape_index)} {
+                    set inside 1
+                    break
+                }
+            }
+            if {!$inside} { lappend outer $box }
+        }
+        foreach added [subtract_boxes [list $own] $shapes] {
+            lassign $added ax1 ay1 ax2 ay2
+            foreach box $outer {
+                set distance [box_distance $added $box]
                 if {$distance == 0 || $distance >= $minimum} continue
                 lassign $box bx1 by1 bx2 by2
                 set gap [list [expr {min(max($ax1, $bx1), min($ax2, $bx2))}] [expr {min(max($ay1, $by1), min($ay2, $by2))}] \
                     [expr {max(max($ax1, $bx1), min($ax2, $bx2))}] [expr {max(max($ay1, $by1), min($ay2, $by2))}]]
-                set filled 0
-                foreach cover [concat $shapes [lmap box [dict get $widened_shapes $piece_index] { list [[lindex $box 0] getName] [lrange $box 1 4] {} }]] {
-                    lassign $cover cover_layer cover_box cover_source
-                    lassign $cover_box cx1 cy1 cx2 cy2
-                    if {$cover_layer eq $layer && [present $cover_source] && $cx1 <= [lindex $gap 0] && $cy1 <= [lindex $gap 1] \
-                            && $cx2 >= [lindex $gap 2] && $cy2 >= [lindex $gap 3]} {
-                        set filled 1
-                        break
-                    }
+                lassign $gap gx1 gy1 gx2 gy2
+                if {$gx1 < $gx2 && $gy1 < $gy2} {
+                    if {[llength [subtract_boxes [list $gap] [concat $shapes [list $own]]]]} { return $distance }
+                    continue
                 }
-                if {$filled} continue
-                lset pieces $piece_index 5 notch
-                dict set nearest $piece_index [list $distance [lindex $piece_nets $piece_index]]
-                set changed 1
-                break
+                # A gap of no width (corners level in one direction) is filled only by one shape over it.
+                set filled 0
+                foreach cover [concat $shapes [list $own]] {
+                    lassign $cover cx1 cy1 cx2 cy2
+                    if {$cx1 <= $gx1 && $cy1 <= $gy1 && $cx2 >= $gx2 && $cy2 >= $gy2} { set filled 1; break }
+                }
+                if {!$filled} { return $distance }
             }
-            if {[lindex $pieces $piece_index 5] ne ""} break
         }
+    }
+    return ""
+}
+set changed 1
+while {$changed} {
+    set changed 0
+    foreach piece_index [dict keys $same_net] {
+        if {[lindex $pieces $piece_index 5] ne ""} continue
+        set distance [notch_of $piece_index]
+        if {$distance eq ""} continue
+        lset pieces $piece_index 5 notch
+        dict set nearest $piece_index [list $distance [lindex $piece_nets $piece_index]]
+        set changed 1
     }
 }
 

@@ -391,6 +391,184 @@ proc place_beside_trunk {} {
     foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
 }
 
+# TRUNK CELLS BEFORE ROUTING
+# The grid's via stacks join the Metal1 rails to the straps where the two cross, a Via1 to Via5 stack at each
+# crossing. The router takes a trunk pin's access on Metal2 from the pin's Via1 to a Via2 above or below it, across
+# the cell's rail if it must, so a pin beside a stack leaves no room to widen that access (run s11: two buffer
+# outputs 0.32 and 0.27 um from a VSS Via1/Via2 stack). Before routing, each trunk cell whose trunk pins, with the
+# access's margin (trunk_blockage_margin) beside them and over the cell's height, reach a supply via's Metal2 is
+# moved along its row by the fewest sites that clear it, and every trunk cell is then locked and given a site of
+# padding on either side while the other cells are legalized, so that cells beside the trunk are placed before
+# routing rather than moved after it. The cells stay locked for the rest of the stage.
+proc supply_via_boxes {layer_name} {
+    set boxes {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia]} continue
+                lassign [$box getViaXY] x y
+                set via [$box getTechVia]
+                if {$via eq "NULL"} { set via [$box getBlockVia] }
+                foreach part [$via getBoxes] {
+                    if {[[$part getTechLayer] getName] ne $layer_name} continue
+                    lappend boxes [list [expr {[$part xMin] + $x}] [expr {[$part yMin] + $y}] [expr {[$part xMax] + $x}] [expr {[$part yMax] + $y}]]
+                }
+            }
+        }
+    }
+    return $boxes
+}
+# The boxes of an instance's pins on trunk nets, on Metal1, as placed at x (its own row and orientation).
+proc trunk_pin_boxes {inst x} {
+    set boxes {}
+    set transform [$inst getTransform]
+    set shift [expr {$x - [lindex [$inst getLocation] 0]}]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getNonDefaultRule] eq "NULL"} continue
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "Metal1"} continue
+                set corners {}
+                foreach {px py} [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+                    set point [odb::Point]
+                    $point setX $px
+                    $point setY $py
+                    $transform apply $point
+                    lappend corners [expr {[$point getX] + $shift}] [$point getY]
+                }
+                lassign $corners ax ay bx by
+                lappend boxes [list [expr {min($ax, $bx)}] [expr {min($ay, $by)}] [expr {max($ax, $bx)}] [expr {max($ay, $by)}]]
+            }
+        }
+    }
+    return $boxes
+}
+# The nearest supply via's Metal2 to the region where the router may take the access of a trunk pin of inst at x:
+# the pin's width and the cell's height. Returns the gap, or Inf.
+proc stack_gap {inst x via_bins bin_size} {
+    set bbox [$inst getBBox]
+    set gap Inf
+    foreach box [trunk_pin_boxes $inst $x] {
+        lassign $box x1 - x2 -
+        set region [list $x1 [$bbox yMin] $x2 [$bbox yMax]]
+        for {set bin [expr {($x1 - $bin_size) / $bin_size}]} {$bin <= ($x2 + $bin_size) / $bin_size} {incr bin} {
+            if {![dict exists $via_bins $bin]} continue
+            foreach via [dict get $via_bins $bin] {
+                set gap [expr {min($gap, [box_distance $region $via])}]
+            }
+        }
+    }
+    return $gap
+}
+proc place_trunk_cells {report_file} {
+    set block [ord::get_db_block]
+    set trunk_cells [trunk_cells]
+    set margin [trunk_blockage_margin]
+    set bin_size 10000
+    set via_bins [dict create]
+    foreach via [supply_via_boxes Metal2] {
+        lassign $via x1 - x2 -
+        for {set bin [expr {$x1 / $bin_size}]} {$bin <= $x2 / $bin_size} {incr bin} { dict lappend via_bins $bin $via }
+    }
+    # Rows by their y, and what a moved cell must not overlap: macros, pads, hard blockages and the other trunk
+    # cells with their padding.
+    set rows [dict create]
+    set site_width 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+        set site_width [[$row getSite] getWidth]
+    }
+    set fixed {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [[$inst getMaster] isPad]} {
+            set box [$inst getBBox]
+            lappend fixed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft]} continue
+        set box [$blockage getBBox]
+        lappend fixed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set trunk_boxes [dict create]
+    dict for {inst -} $trunk_cells {
+        set box [$inst getBBox]
+        dict set trunk_boxes $inst [list [expr {[$box xMin] - $site_width}] [$box yMin] [expr {[$box xMax] + $site_width}] [$box yMax]]
+    }
+    set report [open $report_file w]
+    puts $report [format "%-60s %-16s %10s %10s %8s" cell master "gap um" "after um" "sites"]
+    set moved 0
+    set kept 0
+    foreach inst [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} [dict keys $trunk_cells]] {
+        if {[$inst getPlacementStatus] ni {PLACED LOCKED}} continue
+        lassign [$inst getLocation] x y
+        set gap [stack_gap $inst $x $via_bins $bin_size]
+        if {$gap >= $margin} continue
+        set box [$inst getBBox]
+        set width [expr {[$box xMax] - [$box xMin]}]
+        set found ""
+        for {set step 1} {$step <= 60 && $found eq ""} {incr step} {
+            foreach direction {1 -1} {
+                set new_x [expr {$x + $direction * $step * $site_width}]
+                set new_box [list $new_x $y [expr {$new_x + $width}] [$box yMax]]
+                set padded [list [expr {$new_x - $site_width}] $y [expr {$new_x + $width + $site_width}] [$box yMax]]
+                set in_row 0
+                if {[dict exists $rows $y]} {
+                    foreach extent [dict get $rows $y] {
+                        if {$new_x >= [lindex $extent 0] && $new_x + $width <= [lindex $extent 1]} { set in_row 1 }
+                    }
+                }
+                if {!$in_row} continue
+                set clear 1
+                foreach other $fixed {
+                    if {[box_distance $new_box $other] == 0 && [lindex $other 0] < [lindex $new_box 2] && [lindex $other 2] > [lindex $new_box 0] \
+                            && [lindex $other 1] < [lindex $new_box 3] && [lindex $other 3] > [lindex $new_box 1]} { set clear 0; break }
+                }
+                if {!$clear} continue
+                dict for {other other_box} $trunk_boxes {
+                    if {$other eq $inst} continue
+                    lassign $other_box ox1 oy1 ox2 oy2
+                    if {$ox1 < [lindex $padded 2] && $ox2 > [lindex $padded 0] && $oy1 < [lindex $padded 3] && $oy2 > [lindex $padded 1]} { set clear 0; break }
+                }
+                if {!$clear} continue
+                set after [stack_gap $inst $new_x $via_bins $bin_size]
+                if {$after < $margin} continue
+                set found [list $new_x [expr {$direction * $step}] $after]
+                break
+            }
+        }
+        if {$found eq ""} {
+            incr kept
+            puts $report [format "%-60s %-16s %10.3f %10s %8s" [$inst getName] [[$inst getMaster] getName] [expr {$gap / 1000.0}] kept -]
+            continue
+        }
+        lassign $found new_x sites after
+        $inst setLocation $new_x $y
+        set new_box [$inst getBBox]
+        dict set trunk_boxes $inst [list [expr {[$new_box xMin] - $site_width}] [$new_box yMin] [expr {[$new_box xMax] + $site_width}] [$new_box yMax]]
+        incr moved
+        puts $report [format "%-60s %-16s %10.3f %10.3f %8d" [$inst getName] [[$inst getMaster] getName] [expr {$gap / 1000.0}] [expr {$after / 1000.0}] $sites]
+    }
+    close $report
+    set before [dict create]
+    foreach inst [$block getInsts] { dict set before $inst [$inst getLocation] }
+    dict for {inst -} $trunk_cells {
+        if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    }
+    set_placement_padding -instances [dict values $trunk_cells] -left 1 -right 1
+    detailed_placement
+    set_placement_padding -instances [dict values $trunk_cells] -left 0 -right 0
+    set displaced 0
+    foreach inst [$block getInsts] {
+        if {[dict get $before $inst] ne [$inst getLocation]} { incr displaced }
+    }
+    puts "ROUTE trunk cells: [dict size $trunk_cells], $moved moved clear of the grid's vias, $kept kept beside them, $displaced other cells legalized around them"
+    return $kept
+}
+
 # ROUTING
 # Detailed routing with the trunk held, then antenna repair: diodes beside the gates and the router again, up to
 # four times. A marker left after the first routing becomes a free zone for later sessions. Returns the router's
