@@ -12,10 +12,12 @@ source flow/trunk_wire.tcl
 
 # TRUNK CELLS
 # Trunk cells clear of the grid's via stacks, and the cells beside them legalized with a site of padding, while
-# the trunk cells stay locked (place_trunk_cells in flow/trunk_wire.tcl).
+# the trunk cells stay locked (place_trunk_cells in flow/trunk_wire.tcl). Narrow trunk pins of the clock pads are
+# reached on Metal3 (pad_pin_obstructions).
 place_trunk_cells $report_dir/trunk_cells.txt
 set locked_trunk [lmap inst [dict keys [trunk_cells]] { expr {[$inst getPlacementStatus] eq "LOCKED" ? $inst : [continue]} }]
 check_placement -verbose
+set pad_obstructions [pad_pin_obstructions]
 
 # GLOBAL ROUTE
 # Crowding Metal2 slows detailed routing most, so it keeps a third of its tracks for pin access. The layers
@@ -81,4 +83,5 @@ set violations [drt::detailed_route_num_drvs]
 puts "ROUTE $violations violations after detailed route, $antenna_nets nets over the antenna ratio"
 
 foreach inst $locked_trunk { $inst setPlacementStatus PLACED }
+foreach obstruction $pad_obstructions { odb::dbObstruction_destroy $obstruction }
 write_db $flow_dir/9_route.odb

@@ -174,7 +174,8 @@ foreach piece $pieces {
         lassign $shape layer x1 y1 x2 y2 shape_kind item_index
         if {$kind eq "patch" ? $item_index != [lindex $thin 0 6] : $shape_kind ne "SEGMENT"} continue
         lappend boxes [list $layer $x1 $y1 $x2 $y2]
-        set margin [[[$net getNonDefaultRule] getLayerRule $layer] getSpacing]
+        # The rule's spacing, and room for a patch grown on one side only (PATCHES ON ONE SIDE below).
+        set margin [expr {[[[$net getNonDefaultRule] getLayerRule $layer] getSpacing] + 1000}]
         for {set bin_x [expr {($x1 - $margin) / $bin_size}]} {$bin_x <= ($x2 + $margin) / $bin_size} {incr bin_x} {
             for {set bin_y [expr {($y1 - $margin) / $bin_size}]} {$bin_y <= ($y2 + $margin) / $bin_size} {incr bin_y} {
                 dict lappend bins "[$layer getName] $bin_x $bin_y" $piece_index
@@ -190,8 +191,9 @@ foreach piece $pieces {
 # size. Shapes of the same net are kept for the notch test below, each with the piece it stands for, if any.
 set nearest [dict create]
 set same_net [dict create]
+set neighbours [dict create]
 proc near_shape {net layer box {source {}}} {
-    global bins bin_size piece_nets widened_shapes nearest same_net
+    global bins bin_size piece_nets widened_shapes nearest same_net neighbours pieces
     lassign $box x1 y1 x2 y2
     set seen {}
     for {set bin_x [expr {$x1 / $bin_size}]} {$bin_x <= $x2 / $bin_size} {incr bin_x} {
@@ -209,6 +211,9 @@ proc near_shape {net layer box {source {}}} {
                     set distance [box_distance [lrange $widened 1 4] $box]
                     if {![dict exists $nearest $piece_index] || $distance < [lindex [dict get $nearest $piece_index] 0]} {
                         dict set nearest $piece_index [list $distance $net]
+                    }
+                    if {[lindex $pieces $piece_index 6] eq "patch" && $distance < 2000} {
+                        dict lappend neighbours $piece_index [list $box $net]
                     }
                 }
             }
@@ -341,6 +346,64 @@ foreach piece $pieces {
     dict set nearest $piece_index [list $distance $other]
 }
 
+# PATCHES ON ONE SIDE
+# A patch grown about its centre may come too near another net on one side while the far side has room (trial
+# t07: a Metal4 patch 0.337 um from a VSS via stack). Such a patch is grown on one side alone instead, in each
+# direction that it needs, low side first, and is widened if that keeps the rule's spacing from every shape of
+# another net near it, other pieces at their widened size.
+proc patch_spacing {piece_index box} {
+    global neighbours
+    set distance Inf
+    if {[dict exists $neighbours $piece_index]} {
+        foreach neighbour [dict get $neighbours $piece_index] {
+            set distance [expr {min($distance, [box_distance $box [lindex $neighbour 0]])}]
+        }
+    }
+    return $distance
+}
+# Moves a patch piece onto a new box, with its RECT's offsets moved by as much.
+proc move_patch {piece_index box} {
+    global pieces widened_shapes
+    lassign [lindex $pieces $piece_index] - - thin - - - - rects
+    set item_index [lindex $thin 0 6]
+    lassign [lindex [dict get $widened_shapes $piece_index] 0] layer old_x1 old_y1 old_x2 old_y2
+    lassign [dict get $rects $item_index] x1 y1 x2 y2
+    lassign $box new_x1 new_y1 new_x2 new_y2
+    dict set rects $item_index [list [expr {$x1 + $new_x1 - $old_x1}] [expr {$y1 + $new_y1 - $old_y1}] \
+        [expr {$x2 + $new_x2 - $old_x2}] [expr {$y2 + $new_y2 - $old_y2}]]
+    lset pieces $piece_index 7 $rects
+    dict set widened_shapes $piece_index [list [list $layer {*}$box]]
+}
+set one_sided 0
+set piece_index -1
+foreach piece $pieces {
+    incr piece_index
+    lassign $piece net path_index thin rule extensions reason kind
+    if {$kind ne "patch" || $reason ne "spacing" || $rule eq ""} continue
+    lassign [lindex $thin 0] - tx1 ty1 tx2 ty2
+    lassign [lindex [dict get $widened_shapes $piece_index] 0] - wx1 wy1 wx2 wy2
+    set grow_x [expr {($wx2 - $wx1) - ($tx2 - $tx1)}]
+    set grow_y [expr {($wy2 - $wy1) - ($ty2 - $ty1)}]
+    set xs [list [list $wx1 $wx2]]
+    if {$grow_x > 0} { lappend xs [list [expr {$tx1 - $grow_x}] $tx2] [list $tx1 [expr {$tx2 + $grow_x}]] }
+    set ys [list [list $wy1 $wy2]]
+    if {$grow_y > 0} { lappend ys [list [expr {$ty1 - $grow_y}] $ty2] [list $ty1 [expr {$ty2 + $grow_y}]] }
+    foreach x $xs {
+        foreach y $ys {
+            set box [list [lindex $x 0] [lindex $y 0] [lindex $x 1] [lindex $y 1]]
+            if {$box eq [list $wx1 $wy1 $wx2 $wy2]} continue
+            set distance [patch_spacing $piece_index $box]
+            if {$distance < [$rule getSpacing]} continue
+            move_patch $piece_index $box
+            lset pieces $piece_index 5 ""
+            dict set nearest $piece_index [list $distance -]
+            incr one_sided
+            break
+        }
+        if {[lindex $pieces $piece_index 5] eq ""} break
+    }
+}
+
 # NOTCHES
 # Widening adds metal only where the widened shape reaches past the shapes of its own net that stay. Each added
 # part closer than the layer's spacing to another shape of the net leaves a notch, unless the shapes that stay and
@@ -359,8 +422,9 @@ proc subtract_boxes {boxes cuts} {
     }
     return $boxes
 }
+# Returns {distance gap} for the first notch of a piece, or nothing.
 proc notch_of {piece_index} {
-    global widened_shapes same_net
+    global widened_shapes same_net pieces
     foreach widened [dict get $widened_shapes $piece_index] {
         set layer [[lindex $widened 0] getName]
         set minimum [[lindex $widened 0] getSpacing]
@@ -368,7 +432,13 @@ proc notch_of {piece_index} {
         set shapes {}
         foreach shape [dict get $same_net $piece_index] {
             lassign $shape shape_layer box source
-            if {$shape_layer eq $layer && [present $source]} { lappend shapes $box }
+            if {$shape_layer ne $layer || ![present $source]} continue
+            # A patch grown on one side or joined to its neighbour counts where it is now.
+            lassign $source other state
+            if {$state eq "widened" && [lindex $pieces $other 6] eq "patch"} {
+                set box [lrange [lindex [dict get $widened_shapes $other] 0] 1 4]
+            }
+            lappend shapes $box
         }
         # A shape wholly inside another (a via landing inside a wide segment) has no edge of its own.
         set candidates [concat $shapes [list $own]]
@@ -400,7 +470,7 @@ proc notch_of {piece_index} {
                     [expr {max(max($ax1, $bx1), min($ax2, $bx2))}] [expr {max(max($ay1, $by1), min($ay2, $by2))}]]
                 lassign $gap gx1 gy1 gx2 gy2
                 if {$gx1 < $gx2 && $gy1 < $gy2} {
-                    if {[llength [subtract_boxes [list $gap] [concat $shapes [list $own]]]]} { return $distance }
+                    if {[llength [subtract_boxes [list $gap] [concat $shapes [list $own]]]]} { return [list $distance $gap] }
                     continue
                 }
                 # A gap of no width (corners level in one direction) is filled only by one shape over it.
@@ -409,19 +479,43 @@ proc notch_of {piece_index} {
                     lassign $cover cx1 cy1 cx2 cy2
                     if {$cx1 <= $gx1 && $cy1 <= $gy1 && $cx2 >= $gx2 && $cy2 >= $gy2} { set filled 1; break }
                 }
-                if {!$filled} { return $distance }
+                if {!$filled} { return [list $distance $gap] }
             }
         }
     }
     return ""
 }
+# A patch with a notch is first grown over the gap, so that it and the shape across the gap form one, if that
+# keeps the rule's spacing from other nets and leaves no notch of its own (trial t07: a patch 0.08 um beside the
+# widened segment of its own net, both joined by a third shape above). Patches are tried before segments, so that
+# a segment beside such a patch meets it joined.
+set joined 0
+set order [concat [lmap index [dict keys $same_net] { expr {[lindex $pieces $index 6] eq "patch" ? $index : [continue]} }] \
+    [lmap index [dict keys $same_net] { expr {[lindex $pieces $index 6] eq "patch" ? [continue] : $index} }]]
 set changed 1
 while {$changed} {
     set changed 0
-    foreach piece_index [dict keys $same_net] {
+    foreach piece_index $order {
         if {[lindex $pieces $piece_index 5] ne ""} continue
-        set distance [notch_of $piece_index]
-        if {$distance eq ""} continue
+        set notch [notch_of $piece_index]
+        if {$notch eq ""} continue
+        lassign $notch distance gap
+        lassign [lindex $pieces $piece_index] - - - rule - - kind
+        if {$kind eq "patch"} {
+            set before [lrange [lindex [dict get $widened_shapes $piece_index] 0] 1 4]
+            lassign $before x1 y1 x2 y2
+            lassign $gap gx1 gy1 gx2 gy2
+            set box [list [expr {min($x1, $gx1)}] [expr {min($y1, $gy1)}] [expr {max($x2, $gx2)}] [expr {max($y2, $gy2)}]]
+            if {[patch_spacing $piece_index $box] >= [$rule getSpacing]} {
+                move_patch $piece_index $box
+                if {[notch_of $piece_index] eq ""} {
+                    incr joined
+                    set changed 1
+                    continue
+                }
+                move_patch $piece_index $before
+            }
+        }
         lset pieces $piece_index 5 notch
         dict set nearest $piece_index [list $distance [lindex $piece_nets $piece_index]]
         set changed 1
@@ -496,6 +590,7 @@ foreach kind {segment patch} {
     foreach reason {spacing notch layer} { dict set counts "$kind $reason" 0 }
 }
 foreach piece $kept { dict incr counts "[lindex $piece 1] [lindex $piece end]" }
+puts "TRUNK $one_sided patches grown on one side, $joined patches joined across a notch"
 puts [format "TRUNK %d nets, %d narrow pieces, %d widened, %d kept (spacing), %d kept (notch), %d kept (layer), %d landings covered, %d narrow patches, %d widened, %d kept (spacing), %d kept (notch), %d kept (layer), %d nets rewritten" \
     [llength $trunk] $narrow $widened {*}[lmap reason {spacing notch layer} { dict get $counts "segment $reason" }] $covered \
     $narrow_patches $widened_patches {*}[lmap reason {spacing notch layer} { dict get $counts "patch $reason" }] [dict size $changes]]

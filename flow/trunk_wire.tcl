@@ -569,6 +569,63 @@ proc place_trunk_cells {report_file} {
     return $kept
 }
 
+# PAD PINS OF THE TRUNK
+# A clock input pad's p2c pin is 0.29 um wide on Metal2 and ends at the pad's edge, inside the pad's Metal2
+# obstruction, so a Metal2 access to it can't be widened onto the trunk rule (trial t07: rx_clk_core's access
+# kept at 0.2 um, touching the pad's obstruction). The pin also has a Metal3 shape clear of the pad's Metal3
+# obstruction. Beside each trunk pin of a pad that is narrower than the rule on Metal2 and has a Metal3 shape,
+# Metal2 is obstructed for 2 um outside the pad's edge, so that the router reaches the pin on Metal3. Returns the
+# obstructions, which the route stage removes after detailed routing.
+proc pad_pin_obstructions {} {
+    set block [ord::get_db_block]
+    set tech [$block getTech]
+    set metal2 [$tech findLayer Metal2]
+    set width [[[$block findNonDefaultRule clock_trunk] getLayerRule $metal2] getWidth]
+    set reach 2000
+    set side 1000
+    set obstructions {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isPad]} continue
+        set pad [$inst getBBox]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getNonDefaultRule] eq "NULL"} continue
+            set boxes [dict create Metal2 {} Metal3 {}]
+            set transform [$inst getTransform]
+            foreach mpin [[$iterm getMTerm] getMPins] {
+                foreach box [$mpin getGeometry] {
+                    set layer [expr {[$box getTechLayer] eq "NULL" ? "" : [[$box getTechLayer] getName]}]
+                    if {![dict exists $boxes $layer]} continue
+                    set corners {}
+                    foreach {px py} [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+                        set point [odb::Point]
+                        $point setX $px
+                        $point setY $py
+                        $transform apply $point
+                        lappend corners [$point getX] [$point getY]
+                    }
+                    lassign $corners ax ay bx by
+                    dict lappend boxes $layer [list [expr {min($ax, $bx)}] [expr {min($ay, $by)}] [expr {max($ax, $bx)}] [expr {max($ay, $by)}]]
+                }
+            }
+            if {![llength [dict get $boxes Metal3]]} continue
+            foreach box [dict get $boxes Metal2] {
+                lassign $box x1 y1 x2 y2
+                if {min($x2 - $x1, $y2 - $y1) >= $width} continue
+                set region {}
+                if {$x2 == [$pad xMax]} { set region [list $x2 [expr {$y1 - $side}] [expr {$x2 + $reach}] [expr {$y2 + $side}]] }
+                if {$x1 == [$pad xMin]} { set region [list [expr {$x1 - $reach}] [expr {$y1 - $side}] $x1 [expr {$y2 + $side}]] }
+                if {$y2 == [$pad yMax]} { set region [list [expr {$x1 - $side}] $y2 [expr {$x2 + $side}] [expr {$y2 + $reach}]] }
+                if {$y1 == [$pad yMin]} { set region [list [expr {$x1 - $side}] [expr {$y1 - $reach}] [expr {$x2 + $side}] $y1] }
+                if {![llength $region]} continue
+                lappend obstructions [odb::dbObstruction_create $block $metal2 {*}$region]
+                puts "ROUTE Metal2 obstructed beside [$inst getName]/[[$iterm getMTerm] getName] ([$net getName])"
+            }
+        }
+    }
+    return $obstructions
+}
+
 # ROUTING
 # Detailed routing with the trunk held, then antenna repair: diodes beside the gates and the router again, up to
 # four times. A marker left after the first routing becomes a free zone for later sessions. Returns the router's
