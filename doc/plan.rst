@@ -692,12 +692,25 @@ Clocks
   detailed router tapers a rule's wire to the minimum width of 0.2 um next to a pin (its auto-taper,
   which this OpenROAD cannot switch off for a net), so the Metal2 piece between a pin's via and the via
   up to Metal3 comes out narrow. It also draws its minimum-area patches at that width.
+- Before the tree is built, every inverter on the clock network is made an ``sg13g2_inv_4``: the
+  transmit side's falling-edge registers get their inverted clock from it, and an ``sg13g2_inv_1`` has
+  its output pin 0.23 um beside its input, so the trunk's access to the input could not keep 0.42 um
+  from the output's landing. The ``inv_4``'s input is a 1.52 um bar with output landings on both sides.
+- Before global routing (``flow/route.tcl``), each trunk cell whose trunk pins come within 0.72 um (the
+  rule's spacing and a widened landing) of a via stack of the power grid, over the cell's height, is
+  moved along its row by the fewest sites that clear it. The trunk cells are then locked and get a site
+  of padding on either side while the other cells are legalized around them. A clock pad's ``p2c`` pin
+  is 0.29 um wide on Metal2 inside the pad's obstruction, so Metal2 is obstructed outside the pad
+  beside it during routing and the router reaches the pin on Metal3.
 - At the start of the ECO (``flow/trunk_clear.tcl``) we therefore widen the trunk and move its
   neighbours. Every cell on the trunk gets a site of padding on either side and the trunk's Metal2 a
   placement blockage, so that no other cell keeps a pin where its access would come within 0.42 um of
   the trunk. ``flow/trunk.tcl`` then rewrites each trunk net's wire so that its narrow pieces and
   patches carry the rule's 0.4 um, wherever the wider shape keeps 0.42 um from the metal that stays
   (supply, pins, other trunk nets, other nets' Via1 landings) and leaves no notch against its own net.
+  A patch grown about its centre that comes too near another net is grown on its far side instead, and
+  a patch that would leave a notch against its own net is grown over the gap, so that the two form
+  one shape. The notch test judges only the metal that widening adds.
   The trunk is held as special wiring with a routing obstruction 0.21 um wide around each segment and
   patch, and every other net within 0.42 um of it is routed again. Every ECO round holds the trunk the
   same way, so the router never moves it. The shapes left narrow are listed in ``trunk_kept.txt``
