@@ -355,3 +355,51 @@ whose commit cannot be established, and its record column then says what is know
      - not measured
      - not measured
      - ``t01_trunk_clearance.rst``
+   * - t07
+     - aa01acc, in a scratch build from s11's placed database
+     - clock tree to the trunk clearance and the ECO's first round; stopped in that round
+     - 0.067 after routing; -0.248 before the first ECO round, 0.051 after its repair
+     - not kept
+     - not kept
+     - 0
+     - 2 segments and 2 patches kept narrow by the trunk step, see record
+     - 27,044
+     - not kept
+     - not kept
+     - ``t07_trunk_fifth_attempt.rst``
+   * - t08
+     - d0d7a77, in a scratch build from t07's clock-tree database
+     - routing and the trunk clearance; stopped after the clearance
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 router markers; own trunk check passed on the clearance database
+     - 27,044
+     - not kept
+     - not kept
+     - ``t07_trunk_fifth_attempt.rst``
+   * - s12
+     - aa01acc, clean clone, empty build folder
+     - sign-off; the machine was shut down during the sign-off command, and the build was lost
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - 27,044
+     - not kept
+     - not kept
+     - ``s14_signoff.rst`` (stopped runs)
+   * - s13
+     - 4820f49, clean clone, empty build folder
+     - ECO rounds; the machine was shut down there, and the build was lost
+     - -0.445 before the first ECO round, 0.051 after its repair
+     - not kept
+     - not kept
+     - 0
+     - not kept
+     - 27,044
+     - not kept
+     - not kept
+     - ``s14_signoff.rst`` (stopped runs)

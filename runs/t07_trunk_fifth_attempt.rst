@@ -3,11 +3,12 @@ t07 and t08: fifth trunk attempt, trials from the clock tree
 
 Run s11 left the clock trunk with 4 narrow segments and 4 narrow patches at six places
 (``runs/s11/trunk_kept.txt``). The fifth attempt removes each at its cause. We tried it twice on copies,
-in scratch build folders with 8 threads, before the clean run s13.
+in scratch build folders with 8 threads, before the clean runs (s12 and s13, both lost when the machine
+was shut down, and s14, the run that counts; ``s14_signoff.rst``).
 
 - t07 ran the stages from the clock tree to the trunk clearance at commit aa01acc, on s11's placed
   database (the stages up to placement have the same inputs). It was stopped in the ECO's first round,
-  since s12 runs the same commit in full.
+  since s12 ran the same commit in full.
 - t08 ran routing and the trunk clearance at commit d0d7a77, on t07's clock-tree database (the clock
   tree stage has the same inputs at both commits). It was stopped after the clearance.
 
