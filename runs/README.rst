@@ -403,3 +403,15 @@ whose commit cannot be established, and its record column then says what is know
      - not kept
      - not kept
      - ``s14_signoff.rst`` (stopped runs)
+   * - s14
+     - f1b625a, clean clone, empty build folder, one uninterrupted ``make signoff``
+     - sign-off, every check: SIGNOFF PASS; every own check passes; release bars passed
+     - 0.072
+     - 0.000
+     - 0.205 (slow), 0.030 (fast); shift 0.030 (fast)
+     - 0
+     - 0 (router); 0 deck markers
+     - 27,044
+     - 755,696
+     - 59.06
+     - ``s14_signoff.rst``

@@ -11,51 +11,53 @@ memory BIST.
 
 ![Routed layout](runs/layout.png)
 
-**Status: release 1.2, not signed off.** The sign-off command gives SIGNOFF PASS on the full-size chip
-(run s11: 29 checks passed, none failed), and every project check passes but one: the clock trunk still
-has 4 of 4,040 routed segments and 4 of 1,968 router patches at single width, and 2 segments and 2
-patches under double spacing, at six places beside cell pins. It stands in `signoff/pending` with its
-figures after four attempts. Release 1.2 is the layout that commit 5a5dd80 builds (RTL frozen at commit
-bd1e912), and its sign-off and own checks ran at that commit. `runs/release_1.2.rst` gives the release
-notes; `runs/release_1.1.rst` and `runs/release_1.0.rst` describe the earlier releases (runs s08, s05).
+**Status: release 1.3, signed off.** Run s14 built the chip from a clean clone of commit f1b625a with an
+empty build folder in one uninterrupted `make signoff`: the sign-off command gives SIGNOFF PASS (28
+checks passed, none failed) and every project check passes, the clock trunk included (every routed
+segment and router patch at double width and double spacing). The release bars (`signoff run
+--release`) passed on the same build (its DRC left out the kit's extra rules, as the command does for
+a release of over 10,000 cells; s14's DRC ran them), and `signoff/pending` is empty. Release 1.3 is the layout that
+commit f1b625a builds (RTL frozen at commit bd1e912); later commits change only documents and run
+records. `runs/release_1.3.rst` gives the release notes, and `runs/release_1.2.rst`,
+`runs/release_1.1.rst` and `runs/release_1.0.rst` describe the earlier releases (runs s11, s08, s05).
 
 ## Targets and results
 
-Figures are from run s11 unless the row says otherwise; `runs/` describes each run. s11 is the layout of
-commit 5a5dd80, built from a clean clone with an empty build folder and signed off at that commit with
-`make signoff SIGNOFF_FLAGS=--record` (the figures are in `runs/signoff.csv`; `runs/s11_signoff.rst`
-says how the run was restarted at its ECO stage).
+Figures are from run s14 unless the row says otherwise; `runs/` describes each run. s14 is the layout
+of commit f1b625a, built from a clean clone with an empty build folder and signed off in the same
+invocation with `make signoff THREADS=8 SIGNOFF_FLAGS=--record` (the figures are in `runs/signoff.csv`;
+the record is `runs/s14_signoff.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | s11 |
-| cells (synthesized, ALARM_BITS = 5) | at most 54,000 | 27,044 at sign-off (6,091 registers); 41,404 placed with tree, repair, hold, tie and diode cells | s11 |
-| die area | at most 8,702,500 um2 | 8,702,500 um2 (2,950 um square) | s11 |
-| utilization at the floorplan | 53% | 52.91% | s11 (own check) |
-| throughput, core cycles per received word | at most 3.0 | 2.9993, no word lost | s11 |
-| setup at slow 1.08 V 125 C, routed, sign-off parasitics | >= 0 | +0.056 ns (func and bist), shift +2.966 ns | s11 |
-| hold at slow, typical and fast, routed | >= 0 | +0.174, +0.087, +0.040 ns (func and bist); shift +0.040 ns (fast) | s11 |
-| slew, capacitance, fanout at every corner | within limits | no pin over a limit | s11 |
-| clock insertion from the pad / skew, slow | < 3.5 ns / < 0.6 ns | 2.765 to 3.109 ns / 0.344 ns | s11 (own check) |
-| clock-pin slew at typical | at most 150 ps | 70 ps | s11 |
-| signal wiring on TopMetal1 / TopMetal2 | 0 um | 0 um / 0 um (Metal2 to Metal5 only) | s11 |
-| antenna, DRC, LVS | clean | 0 nets, 0 markers, match | s11 |
-| power at the workload | reported | 113.0 mW (core 89.3 mW, pads 23.7 mW) | s11 |
-| static IR drop at 1.25 x peak | < 2% per rail | VDD 0.981%, VSS 0.757% (0.78% at the workload) | s11 (own check) |
-| supply current density at 1.25 x peak | < 60% of the LEF DC limit | at most 23.7% (a Metal1 VSS rail) | s11 (own check) |
-| clock trunk at double width and spacing | every trunk segment | **4 of 4,040 segments and 4 of 1,968 patches** under double width, **2 and 2** under double spacing (s08: 37 and 27, 31 and 21) | s11 (own check, fails) |
-| clock trunk charging current | < 60% of the DC limit at its width | at most 5.3% | s11 (own check) |
-| scan shift through all 8 chains, final netlist | pass | pass | s11 (own check) |
-| four-state reset simulation | no unknown control output | pass | s11 (own check) |
-| memory BIST on the final netlist, a planted fault per macro | each macro flags its own bit | clean run passes; each of the 13 runs flags exactly its own bit | s11 (own check) |
-| mutants caught | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 100% (20 of 20) | s11 |
-| line and branch coverage | 90% | 99.7% and 99.6% | s11 |
+| sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; release bars passed (30 checks with the lock and the record) | s14 |
+| cells (synthesized, ALARM_BITS = 5) | at most 54,000 | 27,044 at sign-off (6,091 registers); 41,384 placed with tree, repair, hold, tie and diode cells | s14 |
+| die area | at most 8,702,500 um2 | 8,702,500 um2 (2,950 um square) | s14 |
+| utilization at the floorplan | 53% | 52.91% | s14 (own check) |
+| throughput, core cycles per received word | at most 3.0 | 2.9993, no word lost | s14 |
+| setup at slow 1.08 V 125 C, routed, sign-off parasitics | >= 0 | +0.072 ns (func and bist), shift +3.154 ns | s14 |
+| hold at slow, typical and fast, routed | >= 0 | +0.205, +0.100, +0.030 ns (func and bist); shift +0.030 ns (fast) | s14 |
+| slew, capacitance, fanout at every corner | within limits | no pin over a limit | s14 |
+| clock insertion from the pad / skew, slow | < 3.5 ns / < 0.6 ns | 2.788 to 3.160 ns / 0.372 ns | s14 (own check) |
+| clock-pin slew at typical | at most 150 ps | 69 ps | s14 |
+| signal wiring on TopMetal1 / TopMetal2 | 0 um | 0 um / 0 um (Metal2 to Metal5 only) | s14 |
+| antenna, DRC, LVS | clean | 0 nets, 0 markers, match | s14 |
+| power at the workload | reported | 113.1 mW (core 89.4 mW, pads 23.7 mW) | s14 |
+| static IR drop at 1.25 x peak | < 2% per rail | VDD 0.988%, VSS 0.767% (0.79% at the workload) | s14 (own check) |
+| supply current density at 1.25 x peak | < 60% of the LEF DC limit | at most 26.2% (a Metal1 VDD rail) | s14 (own check) |
+| clock trunk at double width and spacing | every trunk segment | 0 of 4,170 segments and 0 of 1,997 patches under double width or double spacing (s11: 4 and 4 narrow, 2 and 2 close) | s14 (own check) |
+| clock trunk charging current | < 60% of the DC limit at its width | at most 5.7% | s14 (own check) |
+| scan shift through all 8 chains, final netlist | pass | pass | s14 (own check) |
+| four-state reset simulation | no unknown control output | pass | s14 (own check) |
+| memory BIST on the final netlist, a planted fault per macro | each macro flags its own bit | clean run passes; each of the 13 runs flags exactly its own bit | s14 (own check) |
+| mutants caught | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 100% (20 of 20) | s14 |
+| line and branch coverage | 90% | 99.7% and 99.6% | s14 |
 
 The flow's routed timing agreed with sign-off's to 0.1 ps on the 20 worst setup and hold endpoints of
 s03 and s05 (`runs/r09_timing_correlation.rst`, `runs/s05/worst_paths.txt`), and the ECO's closing check
-gave the same setup, hold and electrical misses as sign-off in s06 and s08 (s11: +0.056 ns setup,
-+0.040 ns fast hold, no miss, in both). The clock-tree stage
-predicted routed setup to 35 ps in s04 and s05.
+gave the same setup, hold and electrical misses as sign-off in s06, s08, s11 and s14 (s14: +0.072 ns
+setup, +0.030 ns fast hold, no miss, in both). The clock-tree stage predicted routed setup to 35 ps in
+s04 and s05.
 
 ## Building and testing
 
@@ -102,8 +104,8 @@ pad fillers, corners, antenna diodes).
 `make signoff` also writes the hand-over reports: the IR and electromigration table by class at 1.25 times
 the peak workload (`build/own/ir_em/`), the clock-trunk current table (`build/own/clock_trunk.txt`) and
 the memory BIST simulation of the final netlist with a fault planted in each macro in turn
-(`build/own/mbist/`). Excerpts of s11's are in `runs/s11/` (of s08's and s05's, releases 1.1 and 1.0,
-in `runs/s08/` and `runs/s05/`).
+(`build/own/mbist/`). Excerpts of s14's are in `runs/s14/`, with its worst setup and hold paths (of
+s11's, s08's and s05's, releases 1.2, 1.1 and 1.0, in `runs/s11/`, `runs/s08/` and `runs/s05/`).
 
 ## Layout of the repository
 
@@ -123,23 +125,15 @@ in `runs/s08/` and `runs/s05/`).
 
 ## Open items
 
-Closed in s11: every check of the sign-off command (function, coverage, mutants, gate-level simulation,
+Closed in s14: every check of the sign-off command (function, coverage, mutants, gate-level simulation,
 equivalence, crossings, constraints and exceptions, setup and hold in every mode and corner, electrical
-limits, clocks, placement, routing, antennas, power grid, power and IR drop, DRC, LVS, goals), scan shift,
-reset, memory BIST, clock insertion and skew, utilization, throughput, and supply electromigration.
+limits, clocks, placement, routing, antennas, power grid, power and IR drop, DRC, LVS, goals), the
+release bars, scan shift, reset, memory BIST, clock insertion and skew, utilization, throughput, supply
+electromigration, and the clock trunk at double width and double spacing (fifth attempt: clock
+inverters sized before the tree, trunk cells kept clear of the grid's via stacks, the clock pads' pins
+reached on Metal3, and the trunk step's notch test and patch growth; `runs/t07_trunk_fifth_attempt.rst`).
 
-Open, with figures in `signoff/pending`:
-
-- Clock trunk width and spacing. The detailed router tapers the trunk rule's wire to 0.2 um beside a pin
-  and draws its minimum-area patches at that width, and this OpenROAD cannot turn the taper off for a
-  net. Four attempts: the non-default rule on Metal2 to Metal5 (s03), the trunk on Metal3 to Metal5 (s04,
-  s05), widening after routing (s06 to s08), and, at the start of the ECO, widening past other nets'
-  wires and routing those nets again around the trunk held as special wiring (`flow/trunk_clear.tcl`,
-  s11, record `runs/t01_trunk_clearance.rst`). That took the narrow shapes from 37 segments and 27
-  patches to 4 and 4. What is left sits at six places where no other net can move: two buffer inputs
-  beside a VSS via stack of the grid, an `inv_1` on the transmit clock whose output pin is 0.23 um from
-  its trunk input, and three pieces whose widening would leave a notch against their own net. Moving
-  those cells, or filling the notches, was not tried.
+Nothing is open: `signoff/pending` is empty.
 
 The synthesized design has about 27,000 cells, not the 31,000 first planned: ALARM_BITS is 5, the value
 nearest 31,000 within 3 to 5, and no function was added to reach a size.
@@ -149,14 +143,19 @@ Known weaknesses, found by the bench, the mutant analysis or by reading:
 - One mutant survives: a justification request code (11) that the scanner never writes. It can only
   enter the context memory by a raw memory write with RUN = 0, for which the specification defines no
   outcome, and the scanner rewrites the field of every tributary within one sweep after RUN rises.
-- The bench took 43 s in all when the machine was loaded (the sign-off command notes runs over 40 s as
-  slowing gate-level simulation and mutants).
+- The bench took 55 s in all in s14 (the sign-off command notes runs over 40 s as slowing gate-level
+  simulation and mutants).
 - The transmit checker checks content and pointer rules, not a fixed pointer value, since the
   specification leaves start time and justification timing to the implementation within those rules.
 - The sensor's views are estimates, and the sensor has no layout of its own.
-- The trunk clearance at the start of the ECO moves about 3,500 cells by a site or two and routes about
-  8,300 nets again (s09 and s11), so the ECO's first round starts from a database that differs from the
-  routed one more than before.
+- The trunk clearance at the start of the ECO still moves 2,083 cells by a site or two and routes 5,115
+  nets again (s14; 3,547 and 8,258 in s11), so the ECO's first round starts from a database that differs
+  from the routed one: in s14 one endpoint stood at -0.445 ns there, behind a net that the rerouting
+  left over the slew limit, until that round's repair.
+- Hold at fast is +0.030 ns at an SRAM data input (s14). An ECO round starts repairing only for a miss
+  (negative setup or hold, an electrical miss or an antenna net), and then repairs hold to a 0.05 ns
+  margin before routing. In s14 the second round, entered for an antenna net, took hold to +0.052 ns,
+  and its routing brought it back to +0.030 ns, which no later round repairs.
 - While the trunk is held for routing, its nets are special and their pins are disconnected, since the
   router crashed writing back pin access for a special net's pins (trial t03). Every held wire is
   written back from its decoded form and checked against it. The router keeps an obstruction destroyed
@@ -164,12 +163,22 @@ Known weaknesses, found by the bench, the mutant analysis or by reading:
   cleared in a later session, which is why the ECO ends with a routing session of its own.
 - Inside the logic, fanout chains of `buf_1` and `buf_2` reach 1.5 ns of slew at slow, within Liberty's
   limits; an SRAM input behind one is held to its 0.595 ns limit only by the ECO's load buffer beside it.
-- `flow/trunk.tcl` grows a patch about its centre only, and its spacing test counts the neighbours at
-  their widened size, so it may keep a few pieces narrow that could have been widened. Its notch test
-  knows only a gap filled by one shape of the net, and it fills no notch. The own trunk check's per-net
-  width and spacing columns are those of the segments; patches have their own columns.
+- `flow/trunk.tcl` grows a patch about its centre, else on one side, else across a notch into its own
+  net. A patch grown on one side or across a notch is judged for spacing against the neighbours as they
+  stood before the other patches were grown, so two such patches side by side could come too close;
+  the own trunk check and the DRC decks judge the result, and in s14 one patch of each kind was grown.
+  The own trunk check's per-net width and spacing columns are those of the segments; patches have their
+  own columns.
+- One trunk cell (`clkbuf_leaf_16_clk_core`) has a pin beside a via stack of the grid and no clear place
+  within 60 sites, so it stays there. Its wiring met the rule in s14, but another layout may not.
+- Metal2 is obstructed beside the two clock pads' narrow `p2c` pins during the route stage only, so an
+  ECO that routed those nets again could reach the pins on Metal2 at single width; the ECO holds the
+  trunk as special wiring, so in s14 it did not.
+- The clock-tree stage makes every clock inverter an `sg13g2_inv_4` after synthesis, so the routed
+  netlist differs from the synthesized one by that cell's size; the sign-off equivalence check compares
+  the final netlist with the RTL.
 - Until commit 3c42c83 the own trunk check left the grid's via stacks out of a trunk shape's neighbours;
   on s08 that hid two close shapes (31 and 21 with them, 30 and 20 without).
-- `flow/trunk.tcl` and the own trunk check each select the trunk nets with their own copy of the same
-  walk from the clock pad.
+- `flow/trunk.tcl`, the own trunk check and the clock-tree stage's inverter sizing (`flow/cts.tcl`)
+  each walk the clock network from the pads with their own copy of the same loop.
 - The hand-off SPEF scales capacitance per corner but not resistance, as sign-off does.
