@@ -180,5 +180,8 @@ Known weaknesses, found by the bench, the mutant analysis or by reading:
 - Until commit 3c42c83 the own trunk check left the grid's via stacks out of a trunk shape's neighbours;
   on s08 that hid two close shapes (31 and 21 with them, 30 and 20 without).
 - `flow/trunk.tcl`, the own trunk check and the clock-tree stage's inverter sizing (`flow/cts.tcl`)
-  each walk the clock network from the pads with their own copy of the same loop.
+  each walk the clock network from the pads with their own copy of the same loop, and
+  `flow/trunk_wire.tcl` (twice) and `flow/trunk.tcl` each turn a cell's pin shapes into die
+  coordinates with their own copy of one loop. They were left as they are so that the flow stays the
+  one that release 1.3 was built and signed off with.
 - The hand-off SPEF scales capacitance per corner but not resistance, as sign-off does.
