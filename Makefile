@@ -71,13 +71,28 @@ picture: runs/layout.png
 runs/layout.png: $(FLOW_DIR)/final.def flow/picture.py
 	$(FLOW_ENV) $(PYTHON_EXE) flow/picture.py $(FLOW_DIR)/final.def $(SENSOR_VIEWS)/tpp_sensor.lef $@
 
+# TRUNK STEP TEST
+# The trunk step's widening (flow/trunk.tcl) on a routed build, with the staircase of short Metal2 jogs of
+# tests/cases/trunk added to one gated clock: every narrow piece must be widened, none kept. Needs 9_route.odb.
+TRUNK_TEST_OUT ?= build/own/trunk_notch
+test-trunk-notch:
+	@test -s $(FLOW_DIR)/9_route.odb || { echo "TEST trunk_notch: $(FLOW_DIR)/9_route.odb not built: FAIL"; exit 1; }
+	@mkdir -p $(TRUNK_TEST_OUT)
+	$(FLOW_ENV) INPUT_DB=$(FLOW_DIR)/9_route.odb PERTURB=tests/cases/trunk/staircase.tcl TEST_OUT=$(TRUNK_TEST_OUT) \
+	    TRUNK_SCRIPT=flow/trunk.tcl $(OPENROAD) flow/test_trunk_notch.tcl > $(TRUNK_TEST_OUT)/test.log 2>&1 \
+	    || { tail -20 $(TRUNK_TEST_OUT)/test.log; echo "TEST trunk_notch: the step stopped: FAIL"; exit 1; }
+	@grep '^STAIRCASE\|^TRUNK\|^FILL' $(TRUNK_TEST_OUT)/test.log
+	@test "$$(grep -c . $(TRUNK_TEST_OUT)/trunk_kept.txt)" = 1 || \
+	    { cat $(TRUNK_TEST_OUT)/trunk_kept.txt; echo "TEST trunk_notch: pieces kept narrow: FAIL"; exit 1; }
+	@echo "TEST trunk_notch: no piece kept, $$(grep -c '^FILL' $(TRUNK_TEST_OUT)/test.log) fills: PASS"
+
 # OWN CHECKS
 # Targets that signoff does not measure, judged on the final layout and on the parasitics and IR results in
 # the out folder of make signoff. Each check prints a short table and PASS or FAIL on its last line.
 OWN_DB ?= $(FLOW_DIR)/final.odb
 OWN_SIGNOFF ?= build/signoff/full
 OWN_CHECK_TARGETS = own-scan-shift own-reset-x own-clock-figures own-ir-em own-clock-trunk own-mbist
-.PHONY: own-checks own-checks-selftest check-floorplan-selftest $(OWN_CHECK_TARGETS)
+.PHONY: own-checks own-checks-selftest check-floorplan-selftest test-trunk-notch $(OWN_CHECK_TARGETS)
 
 own-checks:
 	$(MAKE) --no-print-directory -k $(OWN_CHECK_TARGETS)

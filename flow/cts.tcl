@@ -159,7 +159,11 @@ proc registers_behind {net} {
 }
 set report [open $report_dir/cts_sram_clocks.txt w]
 set fanout_limit 8
-foreach inst [lsort -unique [lmap iterm $detached { $iterm getInst }]] {
+# The macros are taken in the order of their names. Two macros can share a leaf net, so the order decides which
+# pin gets it; an order of the instances' handles, as the run before release 1.3.1 took them, followed their memory
+# addresses, and a rebuild on another machine hung four pins of two banks on other leaf nets.
+foreach name [lsort -unique [lmap iterm $detached { [$iterm getInst] getName }]] {
+    set inst [$block findInst $name]
     set leaf_nets {}
     foreach iterm [$inst getITerms] {
         if {![string match *_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue

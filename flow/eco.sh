@@ -8,11 +8,28 @@ typ=typ_1p20V_25C
 fast=fast_1p32V_m40C
 number=0
 
+# digest STAGE LOG: the stage's digest (flow/digest.tcl) into its log and reports/digest_STAGE.txt.
+digest() {
+    CHECKED_DB=$FLOW_DIR/$1.odb STAGE=$1 openroad -no_init -threads 1 -exit flow/digest.tcl > $logs/digest_$1.log 2>&1 \
+        || { tail -5 $logs/digest_$1.log; exit 1; }
+    grep '^DIGEST' $logs/digest_$1.log | tee -a $logs/$2.log > $FLOW_DIR/reports/digest_$1.txt
+    cat $FLOW_DIR/reports/digest_$1.txt
+}
+
 # TRUNK
 # The trunk's narrow pieces and patches are widened, and the nets within its rule's spacing routed again around it.
 CORNER=$slow INPUT_DB=$FLOW_DIR/9_route.odb OUTPUT_DB=$FLOW_DIR/10_0_trunk.odb \
     $OPENROAD flow/trunk_clear.tcl > $logs/10_0_trunk.log 2>&1 || { tail -20 $logs/10_0_trunk.log; exit 1; }
 grep -h '^TRUNK' $logs/10_0_trunk.log
+digest 10_0_trunk 10_0_trunk
+# A piece kept narrow (reports/trunk_kept.txt) would fail the clock-trunk check at sign-off, and no later step
+# widens it, so the flow stops here.
+test -s $FLOW_DIR/reports/trunk_kept.txt || { echo "TRUNK reports/trunk_kept.txt not written; stopped"; exit 1; }
+kept=$(($(grep -c . $FLOW_DIR/reports/trunk_kept.txt || true) - 1))
+if [ "$kept" -ne 0 ]; then
+    echo "TRUNK $kept pieces kept narrow (reports/trunk_kept.txt): the clock-trunk check would fail; stopped"
+    exit 1
+fi
 input=10_0_trunk.odb
 
 # round CORNER MODE REPAIRS: extract the input at the corner, repair, route again where anything changed.
@@ -24,6 +41,7 @@ round() {
     CORNER=$1 MODE=$2 REPAIRS="$3" ROUND=$number INPUT_DB=$FLOW_DIR/$input OUTPUT_DB=$FLOW_DIR/$name.odb SPEF=$FLOW_DIR/$name.spef \
         $OPENROAD flow/eco.tcl > $logs/$name.log 2>&1 || { tail -20 $logs/$name.log; exit 1; }
     grep -h '^ECO' $logs/$name.log
+    digest $name $name
     input=$name.odb
 }
 
@@ -53,6 +71,7 @@ name=10_${number}_route
 CORNER=$slow INPUT_DB=$FLOW_DIR/$input OUTPUT_DB=$FLOW_DIR/$name.odb \
     $OPENROAD flow/trunk_route.tcl > $logs/$name.log 2>&1 || { tail -20 $logs/$name.log; exit 1; }
 grep -h '^ROUTE\|^TRUNK_ROUTE' $logs/$name.log
+digest $name $name
 cp $FLOW_DIR/$name.odb $FLOW_DIR/10_eco.odb
 
 # CHECK

@@ -82,32 +82,62 @@ define timing
 	done; done
 endef
 
+# STAGE DIGESTS
+# Each checkpoint's digest (flow/digest.tcl: the MD5 of the DEF written from it on one thread) goes into its stage's
+# log and into reports/digest_STAGE.txt, so that two builds can be compared stage by stage; `make digests` lists
+# them in the order of the stages. The synthesized netlist's digest is the MD5 of the file itself.
+define digest
+	@mkdir -p $(FLOW_DIR)/reports
+	@$(FLOW_ENV) CHECKED_DB=$(FLOW_DIR)/$(1).odb STAGE=$(1) openroad -no_init -threads 1 -exit flow/digest.tcl \
+	    > $(LOGS)/digest_$(1).log 2>&1 || { tail -5 $(LOGS)/digest_$(1).log; exit 1; }
+	@grep '^DIGEST' $(LOGS)/digest_$(1).log | tee -a $(LOGS)/$(2).log > $(FLOW_DIR)/reports/digest_$(1).txt
+	@cat $(FLOW_DIR)/reports/digest_$(1).txt
+endef
+# The ECO's trunk step and rounds are named by flow/eco.sh, which writes their digests the same way.
+.PHONY: digests
+digests:
+	@for stage in 1_synth 2_floorplan 3_macros 4_scan 5_pdn 6_1_global_place 6_place 7_1_cts_setup 7_2_cts_hold_fast \
+	    7_3_cts_hold_slow 7_4_cts_shift_fast 7_cts 9_route 10_0_trunk; do \
+	  cat $(FLOW_DIR)/reports/digest_$$stage.txt 2>/dev/null || echo "DIGEST $$stage not built"; done
+	@ls $(FLOW_DIR)/reports/ 2>/dev/null | sed -n 's/^digest_\(10_[1-9][0-9]*_.*\)\.txt$$/\1/p' | sort -t_ -k2,2n | \
+	  while read stage; do cat $(FLOW_DIR)/reports/digest_$$stage.txt; done
+	@for stage in 10_eco final; do \
+	  cat $(FLOW_DIR)/reports/digest_$$stage.txt 2>/dev/null || echo "DIGEST $$stage not built"; done
+
 # STAGES
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/synth.stamp
 	@mkdir -p $(LOGS)
 	$(FLOW_ENV) DESIGN_FILES="$(DESIGN_FILES)" yosys -c flow/synth.tcl > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
 	@cat $(FLOW_DIR)/reports/synth_stat.txt
+	@echo "DIGEST 1_synth $$(md5sum < $@ | cut -c1-32)" | tee -a $(LOGS)/1_synth.log > $(FLOW_DIR)/reports/digest_1_synth.txt
+	@cat $(FLOW_DIR)/reports/digest_1_synth.txt
 
 $(FLOW_DIR)/4_scan.odb: $(FLOW_DIR)/floorplan.stamp
 	@mkdir -p $(LOGS)
 	$(FLOW_ENV) $(OPENROAD) flow/floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1 || { tail -20 $(LOGS)/2_floorplan.log; exit 1; }
 	@grep '^FLOORPLAN' $(LOGS)/2_floorplan.log
+	$(call digest,2_floorplan,2_floorplan)
 	$(FLOW_ENV) $(OPENROAD) flow/macros.tcl > $(LOGS)/3_macros.log 2>&1 || { tail -20 $(LOGS)/3_macros.log; exit 1; }
+	$(call digest,3_macros,3_macros)
 	$(FLOW_ENV) $(OPENROAD) flow/scan.tcl > $(LOGS)/4_scan.log 2>&1 || { tail -20 $(LOGS)/4_scan.log; exit 1; }
+	$(call digest,4_scan,4_scan)
 
 $(FLOW_DIR)/5_pdn.odb: $(FLOW_DIR)/pdn.stamp
 	@mkdir -p $(LOGS)
 	$(FLOW_ENV) $(OPENROAD) flow/pdn.tcl > $(LOGS)/5_pdn.log 2>&1 || { tail -20 $(LOGS)/5_pdn.log; exit 1; }
 	@grep '^PDN' $(LOGS)/5_pdn.log
+	$(call digest,5_pdn,5_pdn)
 
 $(FLOW_DIR)/6_1_global_place.odb: $(FLOW_DIR)/global_place.stamp
 	@mkdir -p $(LOGS)
 	$(FLOW_ENV) $(OPENROAD) flow/global_place.tcl > $(LOGS)/6_1_global_place.log 2>&1 || { tail -20 $(LOGS)/6_1_global_place.log; exit 1; }
 	@cat $(FLOW_DIR)/reports/scan_chains.txt
+	$(call digest,6_1_global_place,6_1_global_place)
 
 $(FLOW_DIR)/6_place.odb: $(FLOW_DIR)/place.stamp
 	@mkdir -p $(LOGS)
 	$(FLOW_ENV) $(OPENROAD) flow/place.tcl > $(LOGS)/6_place.log 2>&1 || { tail -20 $(LOGS)/6_place.log; exit 1; }
+	$(call digest,6_place,6_place)
 	$(call timing,$@,place,0)
 
 # Setup is repaired in the slow corner's session, hold first in the fast corner's and then in the slow one's, in
@@ -116,12 +146,14 @@ define hold_session
 	$(FLOW_ENV) MODE=$(1) CORNER=$(2) INPUT_DB=$(FLOW_DIR)/$(3) OUTPUT_DB=$(FLOW_DIR)/$(4) \
 	  $(OPENROAD) flow/hold.tcl > $(LOGS)/$(5).log 2>&1 || { tail -20 $(LOGS)/$(5).log; exit 1; }
 	@grep -h '^HOLD' $(LOGS)/$(5).log
+	$(call digest,$(basename $(4)),$(5))
 endef
 
 $(FLOW_DIR)/7_cts.odb: $(FLOW_DIR)/cts.stamp
 	@mkdir -p $(LOGS)
 	$(FLOW_ENV) $(OPENROAD) flow/cts.tcl > $(LOGS)/7_1_cts.log 2>&1 || { tail -20 $(LOGS)/7_1_cts.log; exit 1; }
 	@grep '^CTS' $(LOGS)/7_1_cts.log
+	$(call digest,7_1_cts_setup,7_1_cts)
 	$(call hold_session,func,$(FAST),7_1_cts_setup.odb,7_2_cts_hold_fast.odb,7_2_hold_fast)
 	$(call hold_session,func,$(SLOW),7_2_cts_hold_fast.odb,7_3_cts_hold_slow.odb,7_3_hold_slow)
 	$(call hold_session,shift,$(FAST),7_3_cts_hold_slow.odb,7_4_cts_shift_fast.odb,7_4_shift_fast)
@@ -133,18 +165,21 @@ $(FLOW_DIR)/9_route.odb: $(FLOW_DIR)/route.stamp
 	@mkdir -p $(LOGS)
 	$(FLOW_ENV) $(OPENROAD) flow/route.tcl > $(LOGS)/8_route.log 2>&1 || { tail -20 $(LOGS)/8_route.log; exit 1; }
 	@grep '^ROUTE' $(LOGS)/8_route.log
+	$(call digest,9_route,8_route)
 	$(call timing,$@,route,1)
 
 # The ECO's rounds and its closing electrical check are listed in flow/eco.sh.
 $(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/eco.stamp
 	@mkdir -p $(LOGS)
 	$(FLOW_ENV) OPENROAD="$(OPENROAD)" sh flow/eco.sh
+	$(call digest,10_eco,10_eco)
 	$(call timing,$@,eco,1)
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.stamp
 	@mkdir -p $(LOGS)
 	$(FLOW_ENV) $(OPENROAD) flow/final.tcl > $(LOGS)/11_final.log 2>&1 || { tail -20 $(LOGS)/11_final.log; exit 1; }
 	@grep '^FINAL' $(LOGS)/11_final.log
+	$(call digest,final,11_final)
 
 $(FLOW_DIR)/final.def: $(FLOW_DIR)/final.odb
 

@@ -188,7 +188,8 @@ foreach piece $pieces {
 # NEIGHBOURS
 # Every shape on the widened layers near a piece: the trunk's wires with their via landings and patches, other
 # nets' Via1 landings, supply wires and vias, block pins, and the pins and obstructions of cells and macros. Another piece counts at its widened
-# size. Shapes of the same net are kept for the notch test below, each with the piece it stands for, if any.
+# size. Shapes of the same net are kept for the notch test below, each with the piece it stands for, if any, and
+# other nets' shapes within 2 um for the patches and fills below.
 set nearest [dict create]
 set same_net [dict create]
 set neighbours [dict create]
@@ -212,9 +213,7 @@ proc near_shape {net layer box {source {}}} {
                     if {![dict exists $nearest $piece_index] || $distance < [lindex [dict get $nearest $piece_index] 0]} {
                         dict set nearest $piece_index [list $distance $net]
                     }
-                    if {[lindex $pieces $piece_index 6] eq "patch" && $distance < 2000} {
-                        dict lappend neighbours $piece_index [list $box $net]
-                    }
+                    if {$distance < 2000} { dict lappend neighbours $piece_index [list $box $net $layer] }
                 }
             }
         }
@@ -422,15 +421,22 @@ proc subtract_boxes {boxes cuts} {
     }
     return $boxes
 }
-# Returns {distance gap} for the first notch of a piece, or nothing.
+# Returns {distance gap layer} for the first notch of a piece, or nothing. The piece's shapes are its widened
+# shapes and its fills (FILLS below); each is tested against the net's other metal that stays: shapes near the
+# piece, the piece's other shapes, and the fills of the net's other widened pieces.
 proc notch_of {piece_index} {
-    global widened_shapes same_net pieces
-    foreach widened [dict get $widened_shapes $piece_index] {
+    global widened_shapes same_net pieces fills piece_nets
+    set own_boxes [dict get $widened_shapes $piece_index]
+    if {[dict exists $fills $piece_index]} { lappend own_boxes {*}[dict get $fills $piece_index] }
+    set near [expr {[dict exists $same_net $piece_index] ? [dict get $same_net $piece_index] : {}}]
+    set own_index -1
+    foreach widened $own_boxes {
+        incr own_index
         set layer [[lindex $widened 0] getName]
         set minimum [[lindex $widened 0] getSpacing]
         set own [lrange $widened 1 4]
         set shapes {}
-        foreach shape [dict get $same_net $piece_index] {
+        foreach shape $near {
             lassign $shape shape_layer box source
             if {$shape_layer ne $layer || ![present $source]} continue
             # A patch grown on one side or joined to its neighbour counts where it is now.
@@ -439,6 +445,20 @@ proc notch_of {piece_index} {
                 set box [lrange [lindex [dict get $widened_shapes $other] 0] 1 4]
             }
             lappend shapes $box
+        }
+        set other_index -1
+        foreach other $own_boxes {
+            incr other_index
+            if {$other_index != $own_index && [[lindex $other 0] getName] eq $layer} { lappend shapes [lrange $other 1 4] }
+        }
+        dict for {owner boxes} $fills {
+            if {$owner == $piece_index || [lindex $piece_nets $owner] ne [lindex $piece_nets $piece_index] || \
+                    [lindex $pieces $owner 5] ne ""} continue
+            foreach box $boxes {
+                if {[[lindex $box 0] getName] eq $layer && [box_distance [lrange $box 1 4] $own] < 2000} {
+                    lappend shapes [lrange $box 1 4]
+                }
+            }
         }
         # A shape wholly inside another (a via landing inside a wide segment) has no edge of its own.
         set candidates [concat $shapes [list $own]]
@@ -470,7 +490,9 @@ proc notch_of {piece_index} {
                     [expr {max(max($ax1, $bx1), min($ax2, $bx2))}] [expr {max(max($ay1, $by1), min($ay2, $by2))}]]
                 lassign $gap gx1 gy1 gx2 gy2
                 if {$gx1 < $gx2 && $gy1 < $gy2} {
-                    if {[llength [subtract_boxes [list $gap] [concat $shapes [list $own]]]]} { return [list $distance $gap] }
+                    if {[llength [subtract_boxes [list $gap] [concat $shapes [list $own]]]]} {
+                        return [list $distance $gap [lindex $widened 0]]
+                    }
                     continue
                 }
                 # A gap of no width (corners level in one direction) is filled only by one shape over it.
@@ -479,22 +501,76 @@ proc notch_of {piece_index} {
                     lassign $cover cx1 cy1 cx2 cy2
                     if {$cx1 <= $gx1 && $cy1 <= $gy1 && $cx2 >= $gx2 && $cy2 >= $gy2} { set filled 1; break }
                 }
-                if {!$filled} { return [list $distance $gap] }
+                if {!$filled} { return [list $distance $gap [lindex $widened 0]] }
             }
         }
     }
     return ""
 }
+# FILLS
+# Where widened pieces of one net leave a notch between them (the rebuild of release 1.3 on another machine: a
+# staircase of four short Metal2 jogs of one gated clock, each widened piece 0.08 to 0.18 um from the next), the
+# gap is filled with the net's own metal: one box over the gap, at least the rule's width each way, so that the
+# pieces and the fill form one shape. A fill must keep the rule's spacing from every shape of another net near the
+# piece (other pieces at their widened size) and from other nets' fills, and leave no notch of its own; up to four
+# fills a piece are tried, one a notch, before the piece is kept narrow. A fill is written as a patch of its own
+# (a RECT at a point, as the router writes its patches), so the clock-trunk check judges it as a patch. It belongs
+# to its piece and goes if the piece is kept.
+set fills [dict create]
+proc fill_spacing {piece_index layer box} {
+    global neighbours fills piece_nets
+    set distance Inf
+    if {[dict exists $neighbours $piece_index]} {
+        foreach neighbour [dict get $neighbours $piece_index] {
+            lassign $neighbour other_box - other_layer
+            if {$other_layer eq $layer} { set distance [expr {min($distance, [box_distance $box $other_box])}] }
+        }
+    }
+    dict for {owner boxes} $fills {
+        if {[lindex $piece_nets $owner] eq [lindex $piece_nets $piece_index]} continue
+        foreach fill $boxes {
+            if {[[lindex $fill 0] getName] eq $layer} { set distance [expr {min($distance, [box_distance $box [lrange $fill 1 4]])}] }
+        }
+    }
+    return $distance
+}
+# Fills the notches of a piece; returns the number of fills added, or -1 (with none added) if it cannot.
+proc fill_notches {piece_index} {
+    global fills pieces grid
+    set net [lindex $pieces $piece_index 0]
+    set before [expr {[dict exists $fills $piece_index] ? [dict get $fills $piece_index] : {}}]
+    set added 0
+    while {[set notch [notch_of $piece_index]] ne "" && $added < 4} {
+        lassign $notch distance gap layer
+        set layer_rule [[$net getNonDefaultRule] getLayerRule $layer]
+        if {$layer_rule eq "NULL"} break
+        set width [$layer_rule getWidth]
+        lassign $gap x1 y1 x2 y2
+        set grow_x [expr {max(0, $grid * int(ceil(($width - ($x2 - $x1)) / 2.0 / $grid)))}]
+        set grow_y [expr {max(0, $grid * int(ceil(($width - ($y2 - $y1)) / 2.0 / $grid)))}]
+        set box [list [expr {$x1 - $grow_x}] [expr {$y1 - $grow_y}] [expr {$x2 + $grow_x}] [expr {$y2 + $grow_y}]]
+        if {[fill_spacing $piece_index [$layer getName] $box] < [$layer_rule getSpacing]} break
+        dict lappend fills $piece_index [list $layer {*}$box]
+        incr added
+    }
+    if {$added && [notch_of $piece_index] eq ""} { return $added }
+    if {[llength $before]} { dict set fills $piece_index $before } else { dict unset fills $piece_index }
+    return -1
+}
+
 # A patch with a notch is first grown over the gap, so that it and the shape across the gap form one, if that
 # keeps the rule's spacing from other nets and leaves no notch of its own (trial t07: a patch 0.08 um beside the
 # widened segment of its own net, both joined by a third shape above). Patches are tried before segments, so that
-# a segment beside such a patch meets it joined.
+# a segment beside such a patch meets it joined. A piece whose notch neither that nor a fill closes stays narrow,
+# and every piece is tested again, until a pass changes nothing.
 set joined 0
 set order [concat [lmap index [dict keys $same_net] { expr {[lindex $pieces $index 6] eq "patch" ? $index : [continue]} }] \
     [lmap index [dict keys $same_net] { expr {[lindex $pieces $index 6] eq "patch" ? [continue] : $index} }]]
 set changed 1
+set passes 0
 while {$changed} {
     set changed 0
+    if {[incr passes] > 100} { error "TRUNK the notch tests did not settle in 100 passes" }
     foreach piece_index $order {
         if {[lindex $pieces $piece_index 5] ne ""} continue
         set notch [notch_of $piece_index]
@@ -516,7 +592,12 @@ while {$changed} {
                 move_patch $piece_index $before
             }
         }
+        if {[fill_notches $piece_index] > 0} {
+            set changed 1
+            continue
+        }
         lset pieces $piece_index 5 notch
+        dict unset fills $piece_index
         dict set nearest $piece_index [list $distance [lindex $piece_nets $piece_index]]
         set changed 1
     }
@@ -526,6 +607,7 @@ while {$changed} {
 # A path's change is {rule extensions rects}: the rule and extensions of a widened piece of its segments, and the
 # offsets of its widened patches.
 set changes [dict create]
+set net_fills [dict create]
 set widened 0
 set widened_patches 0
 set kept {}
@@ -545,6 +627,7 @@ foreach piece $pieces {
             incr widened [llength $thin]
         }
         dict set changes $net $path_index $change
+        if {[dict exists $fills $piece_index]} { dict lappend net_fills $net {*}[dict get $fills $piece_index] }
         continue
     }
     foreach shape $thin {
@@ -554,9 +637,21 @@ foreach piece $pieces {
 
 # REWRITE
 # Each changed wire is decoded again and must show the same shapes, but for the widened segments and patches.
+# A net's fills are new paths after its own, each a point at the fill's centre with the fill as a RECT around it.
 dict for {net net_changes} $changes {
     set wire [$net getWire]
     set paths [dict get $wires $net]
+    if {[dict exists $net_fills $net]} {
+        set type [lindex $paths 0 0 2]
+        set serial 0
+        foreach fill [dict get $net_fills $net] {
+            lassign $fill layer x1 y1 x2 y2
+            set x [expr {($x1 + $x2) / 2}]
+            set y [expr {($y1 + $y2) / 2}]
+            lappend paths [list [list PATH $layer $type] NULL [list [list POINT fill_[incr serial] $x $y {}] \
+                [list RECT [expr {$x1 - $x}] [expr {$y1 - $y}] [expr {$x2 - $x}] [expr {$y2 - $y}]]]]
+        }
+    }
     set expected {}
     set path_index -1
     foreach path $paths {
@@ -590,7 +685,9 @@ foreach kind {segment patch} {
     foreach reason {spacing notch layer} { dict set counts "$kind $reason" 0 }
 }
 foreach piece $kept { dict incr counts "[lindex $piece 1] [lindex $piece end]" }
-puts "TRUNK $one_sided patches grown on one side, $joined patches joined across a notch"
+set fill_count [tcl::mathop::+ 0 {*}[lmap {net boxes} $net_fills { llength $boxes }]]
+set filled [llength [lmap piece_index [dict keys $fills] { expr {[lindex $pieces $piece_index 5] eq "" ? $piece_index : [continue]} }]]
+puts "TRUNK $one_sided patches grown on one side, $joined patches joined across a notch, $fill_count fills closing the notches of $filled pieces"
 puts [format "TRUNK %d nets, %d narrow pieces, %d widened, %d kept (spacing), %d kept (notch), %d kept (layer), %d landings covered, %d narrow patches, %d widened, %d kept (spacing), %d kept (notch), %d kept (layer), %d nets rewritten" \
     [llength $trunk] $narrow $widened {*}[lmap reason {spacing notch layer} { dict get $counts "segment $reason" }] $covered \
     $narrow_patches $widened_patches {*}[lmap reason {spacing notch layer} { dict get $counts "patch $reason" }] [dict size $changes]]
