@@ -3,7 +3,9 @@ FLOW_DIR ?= build/flow
 SENSOR_VIEWS ?= views
 DESIGN_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 OPENROAD = openroad -no_init -threads $(THREADS) -exit
-FLOW_ENV = FLOW_DIR=$(FLOW_DIR) SENSOR_VIEWS=$(SENSOR_VIEWS) THREADS=$(THREADS) TMPDIR=/tmp
+# ROUTE_SEED (unset for a release) perturbs global routing, for a second layout of one commit (flow/route.tcl).
+ROUTE_SEED ?=
+FLOW_ENV = FLOW_DIR=$(FLOW_DIR) SENSOR_VIEWS=$(SENSOR_VIEWS) THREADS=$(THREADS) ROUTE_SEED=$(ROUTE_SEED) TMPDIR=/tmp
 LOGS = $(FLOW_DIR)/logs
 PYTHON_EXE ?= /opt/eda/bin/python3
 
@@ -42,9 +44,10 @@ ECO_INPUTS = $(COMMON) flow/eco.sh flow/eco.tcl flow/extract.tcl $(TRUNK) constr
 FINAL_INPUTS = $(COMMON) flow/final.tcl $(FLOW_DIR)/10_eco.odb $(TRUNK)
 GDS_INPUTS = $(COMMON) flow/gds.sh $(wildcard flow/gds*.py flow/fill*.py) $(SENSOR) $(FLOW_DIR)/final.def
 
+# The route seed counts from the route stage on.
 define stamp
 	@mkdir -p $(@D)
-	@{ echo "$(THREADS) $(SENSOR_VIEWS)"; sha256sum $(filter-out FORCE,$^) | cut -d' ' -f1; } | sha256sum > $@.new
+	@{ echo "$(THREADS) $(SENSOR_VIEWS)$(if $(filter route eco final gds,$(basename $(@F))), $(ROUTE_SEED))"; sha256sum $(filter-out FORCE,$^) | cut -d' ' -f1; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
