@@ -422,8 +422,10 @@ proc subtract_boxes {boxes cuts} {
     return $boxes
 }
 # Returns {distance gap layer} for the first notch of a piece, or nothing. The piece's shapes are its widened
-# shapes and its fills (FILLS below); each is tested against the net's other metal that stays: shapes near the
-# piece, the piece's other shapes, and the fills of the net's other widened pieces.
+# shapes and its fills (FILLS below). The metal that each adds is what reaches past the net's shapes that stay
+# as routed (not past other widened pieces or fills, so that a region that two widened pieces cover is tested
+# too), and it is tested against all of the net's metal near it: shapes that stay, other pieces as they now
+# stand, the piece's other shapes, and the fills of the net's other widened pieces.
 proc notch_of {piece_index} {
     global widened_shapes same_net pieces fills piece_nets
     set own_boxes [dict get $widened_shapes $piece_index]
@@ -436,6 +438,7 @@ proc notch_of {piece_index} {
         set minimum [[lindex $widened 0] getSpacing]
         set own [lrange $widened 1 4]
         set shapes {}
+        set staying {}
         foreach shape $near {
             lassign $shape shape_layer box source
             if {$shape_layer ne $layer || ![present $source]} continue
@@ -445,6 +448,7 @@ proc notch_of {piece_index} {
                 set box [lrange [lindex [dict get $widened_shapes $other] 0] 1 4]
             }
             lappend shapes $box
+            if {$state ne "widened"} { lappend staying $box }
         }
         set other_index -1
         foreach other $own_boxes {
@@ -480,7 +484,7 @@ proc notch_of {piece_index} {
             }
             if {!$inside} { lappend outer $box }
         }
-        foreach added [subtract_boxes [list $own] $shapes] {
+        foreach added [subtract_boxes [list $own] $staying] {
             lassign $added ax1 ay1 ax2 ay2
             foreach box $outer {
                 set distance [box_distance $added $box]
