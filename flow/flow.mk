@@ -3,7 +3,7 @@ FLOW_DIR ?= build/flow
 SENSOR_VIEWS ?= views
 DESIGN_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 OPENROAD = openroad -no_init -threads $(THREADS) -exit
-# ROUTE_SEED (unset for a release) perturbs global routing, for a second layout of one commit (flow/route.tcl).
+# ROUTE_SEED (unset for a release) shuffles global routing's net order, for a second layout of one commit (flow/route.tcl).
 ROUTE_SEED ?=
 FLOW_ENV = FLOW_DIR=$(FLOW_DIR) SENSOR_VIEWS=$(SENSOR_VIEWS) THREADS=$(THREADS) ROUTE_SEED=$(ROUTE_SEED) TMPDIR=/tmp
 LOGS = $(FLOW_DIR)/logs

@@ -27,12 +27,13 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
-# ROUTE_SEED, when set, perturbs a fifth of the global router's edge capacities by a track with that seed, so that
-# one commit can be built into another routed layout, to show that the rest of the flow closes on it. The
-# thread count does not do that: runs s15 and s16 routed the same at 8 and 6 threads. A release leaves it unset.
+# ROUTE_SEED, when set, makes the global router take the nets in an order shuffled with that seed, so that one
+# commit can be built into another routed layout, to show that the rest of the flow closes on it. The thread
+# count does not do that: runs s15 and s16 routed the same at 8 and 6 threads. The router's perturbation of edge
+# capacities is not used: it stopped on an assertion in this OpenROAD (run s19). A release leaves the seed unset.
 if {[info exists ::env(ROUTE_SEED)] && $::env(ROUTE_SEED) ne ""} {
-    set_global_routing_random -seed $::env(ROUTE_SEED) -capacities_perturbation_percentage 20 -perturbation_amount 1
-    puts "ROUTE global routing capacities perturbed with seed $::env(ROUTE_SEED)"
+    set_global_routing_random -seed $::env(ROUTE_SEED)
+    puts "ROUTE global routing with nets in an order shuffled with seed $::env(ROUTE_SEED)"
 }
 set congested [catch {
     global_route -congestion_iterations 100 -congestion_report_file $report_dir/congestion.rpt -verbose
