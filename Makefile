@@ -74,12 +74,14 @@ runs/layout.png: $(FLOW_DIR)/final.def flow/picture.py
 # TRUNK STEP TEST
 # The trunk step's widening (flow/trunk.tcl) on a routed build, with the staircase of short Metal2 jogs of
 # tests/cases/trunk added to one gated clock: every narrow piece must be widened, none kept. Needs 9_route.odb.
+# TRUNK_TEST_SCRIPT names another version of the step, to see the test fail on one that keeps the staircase.
 TRUNK_TEST_OUT ?= build/own/trunk_notch
+TRUNK_TEST_SCRIPT ?= flow/trunk.tcl
 test-trunk-notch:
 	@test -s $(FLOW_DIR)/9_route.odb || { echo "TEST trunk_notch: $(FLOW_DIR)/9_route.odb not built: FAIL"; exit 1; }
 	@mkdir -p $(TRUNK_TEST_OUT)
 	$(FLOW_ENV) INPUT_DB=$(FLOW_DIR)/9_route.odb PERTURB=tests/cases/trunk/staircase.tcl TEST_OUT=$(TRUNK_TEST_OUT) \
-	    TRUNK_SCRIPT=flow/trunk.tcl $(OPENROAD) flow/test_trunk_notch.tcl > $(TRUNK_TEST_OUT)/test.log 2>&1 \
+	    TRUNK_SCRIPT=$(TRUNK_TEST_SCRIPT) $(OPENROAD) flow/test_trunk_notch.tcl > $(TRUNK_TEST_OUT)/test.log 2>&1 \
 	    || { tail -20 $(TRUNK_TEST_OUT)/test.log; echo "TEST trunk_notch: the step stopped: FAIL"; exit 1; }
 	@grep '^STAIRCASE\|^TRUNK\|^FILL' $(TRUNK_TEST_OUT)/test.log
 	@test "$$(grep -c . $(TRUNK_TEST_OUT)/trunk_kept.txt)" = 1 || \

@@ -8,6 +8,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 if {$::env(PERTURB) ne ""} { source $::env(PERTURB) }
 set report_dir $::env(TEST_OUT)
 source $::env(TRUNK_SCRIPT)
+# A version of the step without fills (TRUNK_TEST_SCRIPT) leaves no net_fills.
+if {![info exists net_fills]} { set net_fills {} }
 dict for {net boxes} $net_fills {
     foreach box $boxes {
         lassign $box layer x1 y1 x2 y2
