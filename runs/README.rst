@@ -415,3 +415,68 @@ whose commit cannot be established, and its record column then says what is know
      - 755,696
      - 59.06
      - ``s14_signoff.rst``
+   * - s15
+     - 6e248fb, clean clone, empty build folder, ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``
+     - stopped by hand in the ECO's first round, once s16 had routed the same at 6 threads and a second
+       layout needed a seed; every digest equal to s18's as far as it ran, and to s20's through routing
+     - -0.191 (routed, before the ECO)
+     - -0.291
+     - 0.186 (slow), 0.020 (fast)
+     - 0
+     - 0 (router)
+     - 27,044
+     - not read
+     - not read
+     - ``s20_signoff.rst`` (stopped runs)
+   * - s16
+     - 6e248fb, clean clone, empty build folder, ``make signoff THREADS=6``
+     - stopped by hand in the trunk step; every digest through routing equal to s15's at 8 threads
+     - -0.191 (routed, before the ECO)
+     - -0.291
+     - 0.186 (slow), 0.020 (fast)
+     - 0
+     - 0 (router)
+     - 27,044
+     - not read
+     - not read
+     - ``s20_signoff.rst`` (stopped runs)
+   * - s17
+     - 6e248fb, clean clone, empty build folder, a 100,000-character environment variable, ``nice -n 19
+       make eco THREADS=8``
+     - end of the ECO; every digest equal to s15's and s18's (the same commit's flow at the ECO, with
+       the usual memory layout)
+     - 0.060
+     - 0.000
+     - 0.182 (slow), 0.029 (fast)
+     - 0
+     - 0 (router)
+     - 27,044
+     - not read
+     - not read
+     - ``s20_signoff.rst`` (stopped runs)
+   * - s18
+     - 36bf703, clean clone, empty build folder, ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``
+     - stopped by hand after the ECO (reniced to 19 from its first ECO round), once the trunk step's
+       notch test had been changed (46cf350); every digest equal to s15's and s17's
+     - 0.060
+     - 0.000
+     - 0.182 (slow), 0.029 (fast)
+     - 0
+     - 0 (router)
+     - 27,044
+     - not read
+     - not read
+     - ``s20_signoff.rst`` (stopped runs)
+   * - s19
+     - 36bf703, clean clone, empty build folder, ``make signoff THREADS=6 ROUTE_SEED=1``
+     - route stage: the global router's capacity perturbation stopped on an assertion
+       (``perturbCapacities``, a vector index out of range)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - 27,044
+     - not read
+     - not read
+     - ``s20_signoff.rst`` (stopped runs)

@@ -3,7 +3,7 @@ s14: one uninterrupted sign-off run with the fifth trunk attempt
 
 Run s14 built the chip in a clean clone of commit f1b625a with an empty build folder and an empty HOME,
 8 threads, with one invocation of ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` that was not
-stopped (14:12 to about 17:24 on the machine's clock). No stage was seeded from another build. The
+stopped (14:12:00 to 17:24:12 on the machine's clock, the first and last lines of its log). No stage was seeded from another build. The
 flow's inputs at f1b625a are those of 4820f49 (f1b625a adds a run record only). This is the run that
 counts for release 1.3.
 
@@ -144,10 +144,18 @@ trunk step's kept list (empty), IR and EM, the BIST runs and the sign-off report
 Release bars
 ------------
 
-After ``make signoff`` the clone was brought to commit 06c0244, which adds only the recorded figures
-(``runs/signoff.csv``, copied from the clone) and empties ``signoff/pending``, and ``signoff run
-signoff/gambrel_tpp.toml --release -j 8`` ran on the same build folder (17:03 to 17:34), with the
-locked limits beside the clone:
+The release run did not follow ``make signoff`` as an earlier version of this record said; the logs
+give this order. The sign-off command inside ``make signoff`` had finished (its ``report.json``
+in ``build/signoff/full`` was written at 16:48:20 and nothing in that folder later), and ``make signoff`` was still running the project's
+own checks (until 17:24:12), when the clone was brought to commit 06c0244, which adds only the recorded
+figures (``runs/signoff.csv``, copied from the clone) and empties ``signoff/pending``, and ``signoff run
+signoff/gambrel_tpp.toml --release -j 8`` ran on the same build folder, from 17:03:22 to 17:33:37, with
+the locked limits beside the clone. The two overlapped for 21 minutes. The own checks read the flow's
+results and ``build/signoff/full`` and write only ``build/own``; the release run wrote only
+``build/signoff/release``; and 06c0244 changes only ``runs/signoff.csv`` and ``signoff/pending``,
+which the own checks do not read. So neither run changed what the other read, but
+the release bars were not applied to a finished ``make signoff``. Release 1.3.1 runs them after its
+``make signoff`` has exited (``runs/release_1.3.1.rst``).
 
 .. code-block:: text
 

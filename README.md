@@ -78,6 +78,24 @@ own-checks-selftest` shows each of those checks failing on a bad input kept in `
 thread count of every OpenROAD run, and every stage's stamp holds it, so a stage runs again when it
 changes. A stage runs again when the content of its inputs changes, not their dates.
 
+Every stage writes a digest of its database into its log and into `build/flow/reports/digest_STAGE.txt`:
+the MD5 of the DEF that OpenROAD writes from it on one thread (`flow/digest.tcl`), and for synthesis the
+MD5 of the netlist. `make digests` lists them in stage order, so that two builds can be compared stage by
+stage. `ROUTE_SEED=N` perturbs global routing with seed N and so builds another routed layout of the same
+commit (a release leaves it unset; the thread count gives the same layout at 6 and 8 threads). `make
+test-trunk-notch` runs the ECO's trunk step on a routed build with a staircase of short Metal2 jogs added
+to one clock net (`tests/cases/trunk/`) and passes only if no piece is left narrow.
+
+Rebuilding on another machine: the flow takes nothing from the machine but the tools and the kit, and
+no script orders anything by memory address any more (the clock-tree stage did until release 1.3.1,
+`runs/t09_machine_parting.rst`), so a rebuild of a commit with the same tools gives the same digests at
+every stage. On this machine, builds with different memory layouts gave the same digests through the
+end of the ECO (run s17), and builds at 6 and 8 threads the same through routing (s15, s16); a
+processor of another model has not been tried. Should a rebuild still differ, the first differing
+digest names the stage, and the sign-off command's `record` check fails for the figures that differ.
+Whether the rest then closes depends on the layout: on the second layout that was tried (s21,
+`ROUTE_SEED=1`) the trunk step kept four pieces narrow and the flow stopped (see Open items).
+
 Tools needed: the machine's `signoff` command (the project's sign-off; only its SIGNOFF PASS counts),
 Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, GNU make, Python 3, the IHP SG13G2
 kit with its SRAM and I/O libraries under `$PDK_ROOT`, and OpenROAD-flow-scripts' IHP platform files
@@ -121,7 +139,7 @@ s11's, s08's and s05's, releases 1.2, 1.1 and 1.0, in `runs/s11/`, `runs/s08/` a
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `doc/` | design plan (the specification), interface specification, design review, integration notes |
 | `runs/` | run table, run records and the layout picture |
-| `tests/cases/` | bad inputs for the own checks' self-test |
+| `tests/cases/` | bad inputs for the own checks' self-test, and the trunk step's staircase |
 
 ## Open items
 
@@ -164,9 +182,18 @@ Known weaknesses, found by the bench, the mutant analysis or by reading:
 - Inside the logic, fanout chains of `buf_1` and `buf_2` reach 1.5 ns of slew at slow, within Liberty's
   limits; an SRAM input behind one is held to its 0.595 ns limit only by the ECO's load buffer beside it.
 - `flow/trunk.tcl` grows a patch about its centre, else on one side, else across a notch into its own
-  net. A patch grown on one side or across a notch is judged for spacing against the neighbours as they
-  stood before the other patches were grown, so two such patches side by side could come too close;
-  the own trunk check and the DRC decks judge the result, and in s14 one patch of each kind was grown.
+  net, and closes a notch between widened pieces of one net with a fill of the net's own metal, at least
+  the rule's width each way (release 1.3.1). A patch grown on one side or across a notch is judged for
+  spacing against the neighbours as they stood before the other patches were grown, so two such patches
+  side by side could come too close; the own trunk check and the DRC decks judge the result.
+- The trunk step can still keep a piece narrow: where its widened shape comes within the rule's spacing
+  of a shape that stays (another net's Via1 landing, a pin, an obstruction, supply metal or another
+  trunk net; a patch is then also tried grown on one side, a segment is not); where a notch's fill would
+  come within the rule's spacing of another net, or four fills do not close a piece's notches; and on a
+  layer without the rule. Every such piece is listed in `build/flow/reports/trunk_kept.txt`, and the
+  ECO then stops right after the trunk step (`TRUNK n pieces kept narrow ... stopped`), before its
+  rounds. Trunk shapes beside a pin that the clearance's router could not reach at the rule's spacing
+  (a free zone) are not stopped on; the own clock-trunk check reports them at sign-off.
   The own trunk check's per-net width and spacing columns are those of the segments; patches have their
   own columns.
 - One trunk cell (`clkbuf_leaf_16_clk_core`) has a pin beside a via stack of the grid and no clear place
