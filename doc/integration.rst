@@ -9,10 +9,12 @@ pins and registers in the interface specification. These notes give what a board
 engineer needs on top of those two documents.
 
 Measured figures marked (s03) come from the sign-off run s03, on the layout that commit c9c295e builds
-(RTL of commit bd1e912). Release 1.3 is the layout of run s14 (commit f1b625a, same RTL), which gave
+(RTL of commit bd1e912). Release 1.3.1 is the layout of run s20 (commit 0b9fc66, same RTL), which gave
 SIGNOFF PASS with every project check passing and passed the release bars; its timing, power and IR
 figures are summarised in the design's README and differ from s03's by little except setup, hold and
-electrical limits, which s14 meets at every corner. Pad positions and the pad ring did not change
+electrical limits, which s20 meets at every corner. A rebuild of commit 0b9fc66 with the same tools
+gives the same databases stage by stage (``make digests`` lists each stage's digest, to compare with
+``runs/s20/digests.txt``). Pad positions and the pad ring did not change
 between the runs. Figures that rest on the sensor's own views are estimates and are marked so. The
 chip is signed off; what the repository leaves open is listed at the end.
 
@@ -863,9 +865,11 @@ uses the kit's -55 C characterisation, against -40 C for the other cells.
 Open items
 ----------
 
-The sign-off pending list is empty. The clock trunk, open in release 1.2, has every routed segment and
-router patch at double width and double spacing in s14 (0 of 4,170 segments and 0 of 1,997 patches
-under either; charging current at most 5.7% of the DC limit).
+The sign-off pending list is empty. The clock trunk has every routed segment and patch at double width
+and double spacing in s20 (0 of 4,021 segments and 0 of 2,018 patches under either; charging current at
+most 5.7% of the DC limit). On a second layout of the same commit, built with ``ROUTE_SEED=1`` (run
+s21), the flow stopped at the ECO's trunk step with four trunk pieces kept narrow at two places; that
+layout is not a release, and the design's README lists the item as open.
 
 Other points that the repository leaves open:
 

@@ -480,3 +480,31 @@ whose commit cannot be established, and its record column then says what is know
      - not read
      - not read
      - ``s20_signoff.rst`` (stopped runs)
+   * - s20
+     - 0b9fc66, clean clone, empty build folder, one uninterrupted ``make signoff THREADS=8
+       SIGNOFF_FLAGS=--record``
+     - sign-off, every check: SIGNOFF PASS; every own check passes; release bars passed
+     - 0.060
+     - 0.000
+     - 0.182 (slow), 0.029 (fast); shift 0.029 (fast)
+     - 0
+     - 0 (router); 0 deck markers
+     - 27,044
+     - 755,161
+     - 59.05
+     - ``s20_signoff.rst``
+   * - s21
+     - 0b9fc66, clean clone, empty build folder, ``make signoff THREADS=6 ROUTE_SEED=1``; continued by
+       hand past its stop (not a clean run)
+     - stopped at the ECO's trunk step (4 pieces kept narrow for spacing); continued: SIGNOFF FAIL on
+       ``record`` only, own ``clock_trunk`` fails (3 segments and 1 patch narrow), every other own check
+       passes
+     - 0.057
+     - 0.000
+     - 0.186 (slow), 0.051 (fast); shift 0.051 (fast)
+     - 0
+     - 0 (router); 0 deck markers
+     - 27,044
+     - 755,100 (sign-off figure)
+     - not read
+     - ``s20_signoff.rst``

@@ -1,5 +1,5 @@
 t09: where two machines' builds of release 1.3 part
-=================================================
+===================================================
 
 A clean ``make signoff THREADS=8`` of commit 192366c (the flow of f1b625a, release 1.3) on another
 machine of the same kind gave a layout that differs from run s14's from the route stage on. Its

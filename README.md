@@ -11,52 +11,60 @@ memory BIST.
 
 ![Routed layout](runs/layout.png)
 
-**Status: release 1.3, signed off.** Run s14 built the chip from a clean clone of commit f1b625a with an
-empty build folder in one uninterrupted `make signoff`: the sign-off command gives SIGNOFF PASS (28
+**Status: release 1.3.1, signed off.** Run s20 built the chip from a clean clone of commit 0b9fc66 with
+an empty build folder in one uninterrupted `make signoff`: the sign-off command gives SIGNOFF PASS (28
 checks passed, none failed) and every project check passes, the clock trunk included (every routed
-segment and router patch at double width and double spacing). The release bars (`signoff run
---release`) passed on the same build (its DRC left out the kit's extra rules, as the command does for
-a release of over 10,000 cells; s14's DRC ran them), and `signoff/pending` is empty. Release 1.3 is the layout that
-commit f1b625a builds (RTL frozen at commit bd1e912); later commits change only documents and run
-records. `runs/release_1.3.rst` gives the release notes, and `runs/release_1.2.rst`,
-`runs/release_1.1.rst` and `runs/release_1.0.rst` describe the earlier releases (runs s11, s08, s05).
+segment and patch at double width and double spacing). After `make signoff` had exited, the release bars
+(`signoff run --release`) passed on the same build (30 checks with the lock and the record; its DRC left out the kit's extra rules, as the command does for a release of over 10,000 cells, while s20's DRC ran them), and `signoff/pending` is empty.
+Release 1.3.1 is the layout that commit 0b9fc66 builds (RTL frozen at commit bd1e912, testbench and
+reference model as in release 1.3); later commits change only the test target `test-trunk-notch`, its
+runner, documents and run records, none of which a stage of the flow reads. `runs/release_1.3.1.rst`
+gives the release notes, and `runs/release_1.3.rst` to `runs/release_1.0.rst` describe the earlier
+releases (runs s14, s11, s08, s05).
+
+Rebuilt elsewhere, the same commit gives the same layout: release 1.3 did not (the clock-tree stage
+ordered the SRAMs by memory address), and 1.3.1's clock tree and routing are those that another machine
+built from release 1.3 (`runs/t09_machine_parting.rst`). **Open:** the flow does not yet close on every
+layout. A second layout of the same commit (run s21, `ROUTE_SEED=1`) stopped at the ECO's trunk step
+with four clock-trunk pieces kept narrow for spacing at two places; continued by hand, it passed every
+other check (see Open items).
 
 ## Targets and results
 
-Figures are from run s14 unless the row says otherwise; `runs/` describes each run. s14 is the layout
-of commit f1b625a, built from a clean clone with an empty build folder and signed off in the same
+Figures are from run s20 unless the row says otherwise; `runs/` describes each run. s20 is the layout
+of commit 0b9fc66, built from a clean clone with an empty build folder and signed off in the same
 invocation with `make signoff THREADS=8 SIGNOFF_FLAGS=--record` (the figures are in `runs/signoff.csv`;
-the record is `runs/s14_signoff.rst`).
+the record is `runs/s20_signoff.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; release bars passed (30 checks with the lock and the record) | s14 |
-| cells (synthesized, ALARM_BITS = 5) | at most 54,000 | 27,044 at sign-off (6,091 registers); 41,384 placed with tree, repair, hold, tie and diode cells | s14 |
-| die area | at most 8,702,500 um2 | 8,702,500 um2 (2,950 um square) | s14 |
-| utilization at the floorplan | 53% | 52.91% | s14 (own check) |
-| throughput, core cycles per received word | at most 3.0 | 2.9993, no word lost | s14 |
-| setup at slow 1.08 V 125 C, routed, sign-off parasitics | >= 0 | +0.072 ns (func and bist), shift +3.154 ns | s14 |
-| hold at slow, typical and fast, routed | >= 0 | +0.205, +0.100, +0.030 ns (func and bist); shift +0.030 ns (fast) | s14 |
-| slew, capacitance, fanout at every corner | within limits | no pin over a limit | s14 |
-| clock insertion from the pad / skew, slow | < 3.5 ns / < 0.6 ns | 2.788 to 3.160 ns / 0.372 ns | s14 (own check) |
-| clock-pin slew at typical | at most 150 ps | 69 ps | s14 |
-| signal wiring on TopMetal1 / TopMetal2 | 0 um | 0 um / 0 um (Metal2 to Metal5 only) | s14 |
-| antenna, DRC, LVS | clean | 0 nets, 0 markers, match | s14 |
-| power at the workload | reported | 113.1 mW (core 89.4 mW, pads 23.7 mW) | s14 |
-| static IR drop at 1.25 x peak | < 2% per rail | VDD 0.988%, VSS 0.767% (0.79% at the workload) | s14 (own check) |
-| supply current density at 1.25 x peak | < 60% of the LEF DC limit | at most 26.2% (a Metal1 VDD rail) | s14 (own check) |
-| clock trunk at double width and spacing | every trunk segment | 0 of 4,170 segments and 0 of 1,997 patches under double width or double spacing (s11: 4 and 4 narrow, 2 and 2 close) | s14 (own check) |
-| clock trunk charging current | < 60% of the DC limit at its width | at most 5.7% | s14 (own check) |
-| scan shift through all 8 chains, final netlist | pass | pass | s14 (own check) |
-| four-state reset simulation | no unknown control output | pass | s14 (own check) |
-| memory BIST on the final netlist, a planted fault per macro | each macro flags its own bit | clean run passes; each of the 13 runs flags exactly its own bit | s14 (own check) |
-| mutants caught | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 100% (20 of 20) | s14 |
-| line and branch coverage | 90% | 99.7% and 99.6% | s14 |
+| sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; release bars passed (30 checks with the lock and the record) | s20 |
+| cells (synthesized, ALARM_BITS = 5) | at most 54,000 | 27,044 at sign-off (6,091 registers); 41,324 placed with tree, repair, hold, tie and diode cells | s20 |
+| die area | at most 8,702,500 um2 | 8,702,500 um2 (2,950 um square) | s20 |
+| utilization at the floorplan | 53% | 52.91% | s20 (own check) |
+| throughput, core cycles per received word | at most 3.0 | 2.9993, no word lost | s20 |
+| setup at slow 1.08 V 125 C, routed, sign-off parasitics | >= 0 | +0.060 ns (func and bist), shift +3.093 ns | s20 |
+| hold at slow, typical and fast, routed | >= 0 | +0.182, +0.095, +0.029 ns (func and bist); shift +0.029 ns (fast) | s20 |
+| slew, capacitance, fanout at every corner | within limits | no pin over a limit | s20 |
+| clock insertion from the pad / skew, slow | < 3.5 ns / < 0.6 ns | 2.798 to 3.179 ns / 0.380 ns | s20 (own check) |
+| clock-pin slew at typical | at most 150 ps | 64 ps | s20 |
+| signal wiring on TopMetal1 / TopMetal2 | 0 um | 0 um / 0 um (Metal2 to Metal5 only) | s20 |
+| antenna, DRC, LVS | clean | 0 nets, 0 markers, match | s20 |
+| power at the workload | reported | 113.0 mW (core 89.3 mW, pads 23.7 mW) | s20 |
+| static IR drop at 1.25 x peak | < 2% per rail | VDD 0.985%, VSS 0.761% (0.79% and 0.61% at the workload) | s20 (own check) |
+| supply current density at 1.25 x peak | < 60% of the LEF DC limit | at most 25.6% (a Metal1 VDD rail) | s20 (own check) |
+| clock trunk at double width and spacing | every trunk segment | 0 of 4,021 segments and 0 of 2,018 patches under double width or double spacing; on the second layout s21, 3 segments and 1 patch narrow | s20, s21 (own check) |
+| clock trunk charging current | < 60% of the DC limit at its width | at most 5.7% | s20 (own check) |
+| scan shift through all 8 chains, final netlist | pass | pass | s20 (own check) |
+| four-state reset simulation | no unknown control output | pass | s20 (own check) |
+| memory BIST on the final netlist, a planted fault per macro | each macro flags its own bit | clean run passes; each of the 13 runs flags exactly its own bit | s20 (own check) |
+| mutants caught | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 100% (20 of 20) | s20 |
+| line and branch coverage | 90% | 99.7% and 99.6% | s20 |
 
 The flow's routed timing agreed with sign-off's to 0.1 ps on the 20 worst setup and hold endpoints of
 s03 and s05 (`runs/r09_timing_correlation.rst`, `runs/s05/worst_paths.txt`), and the ECO's closing check
-gave the same setup, hold and electrical misses as sign-off in s06, s08, s11 and s14 (s14: +0.072 ns
-setup, +0.030 ns fast hold, no miss, in both). The clock-tree stage predicted routed setup to 35 ps in
+gave the same setup, hold and electrical misses as sign-off in s06, s08, s11, s14 and s20 (s20: +0.060 ns
+setup, +0.029 ns fast hold, no miss, in both). The clock-tree stage predicted routed setup to 35 ps in
 s04 and s05.
 
 ## Building and testing
@@ -122,8 +130,9 @@ pad fillers, corners, antenna diodes).
 `make signoff` also writes the hand-over reports: the IR and electromigration table by class at 1.25 times
 the peak workload (`build/own/ir_em/`), the clock-trunk current table (`build/own/clock_trunk.txt`) and
 the memory BIST simulation of the final netlist with a fault planted in each macro in turn
-(`build/own/mbist/`). Excerpts of s14's are in `runs/s14/`, with its worst setup and hold paths (of
-s11's, s08's and s05's, releases 1.2, 1.1 and 1.0, in `runs/s11/`, `runs/s08/` and `runs/s05/`).
+(`build/own/mbist/`). Excerpts of s20's are in `runs/s20/`, with its worst setup and hold paths and its
+stage digests (of s14's, s11's, s08's and s05's, releases 1.3 to 1.0, in `runs/s14/`, `runs/s11/`,
+`runs/s08/` and `runs/s05/`; of the second layout s21's in `runs/s21/`).
 
 ## Layout of the repository
 
@@ -143,15 +152,31 @@ s11's, s08's and s05's, releases 1.2, 1.1 and 1.0, in `runs/s11/`, `runs/s08/` a
 
 ## Open items
 
-Closed in s14: every check of the sign-off command (function, coverage, mutants, gate-level simulation,
-equivalence, crossings, constraints and exceptions, setup and hold in every mode and corner, electrical
-limits, clocks, placement, routing, antennas, power grid, power and IR drop, DRC, LVS, goals), the
-release bars, scan shift, reset, memory BIST, clock insertion and skew, utilization, throughput, supply
-electromigration, and the clock trunk at double width and double spacing (fifth attempt: clock
-inverters sized before the tree, trunk cells kept clear of the grid's via stacks, the clock pads' pins
-reached on Metal3, and the trunk step's notch test and patch growth; `runs/t07_trunk_fifth_attempt.rst`).
+Closed in s20 (release 1.3.1): every check of the sign-off command (function, coverage, mutants,
+gate-level simulation, equivalence, crossings, constraints and exceptions, setup and hold in every mode
+and corner, electrical limits, clocks, placement, routing, antennas, power grid, power and IR drop, DRC,
+LVS, goals), the release bars, scan shift, reset, memory BIST, clock insertion and skew, utilization,
+throughput, supply electromigration, and the clock trunk at double width and double spacing. Closed in
+this release as well: a rebuild of the same commit gives the same databases stage by stage (the
+clock-tree stage no longer orders the SRAMs by memory address; `runs/t09_machine_parting.rst`), and the
+trunk step closes a notch between widened pieces of one net, the staircase that a rebuild of release
+1.3 kept narrow included (`make test-trunk-notch`).
 
-Nothing is open: `signoff/pending` is empty.
+`signoff/pending` is empty: release 1.3.1 has no sign-off item open. Open, and not a check of the
+sign-off command:
+
+- **The flow does not close on every layout.** A second layout of commit 0b9fc66 (run s21, 6 threads,
+  `ROUTE_SEED=1`, which differs from s20 from the route stage on) stopped at the ECO's trunk step with
+  three segments and one patch kept narrow for spacing (`runs/s21/trunk_kept.txt`), at two places: a
+  clock inverter's input access 0.195 um from the Via1 that the router put on the near side of the same
+  inverter's output, and a buffer's output jog 0.39 um (0.42 um needed) from the Via2 stack of its
+  driver, which sits in the row above with its output on the same column. Continued by hand past the
+  stop, s21 passed every other check of the sign-off command (`record` failed, as expected for another
+  layout, on `excepted_endpoints`) and every other own check (`runs/s20_signoff.rst`). Planned: route a
+  clock inverter's output access again on the far side of its pin when the near landing blocks the
+  trunk, and keep the trunk pins of trunk cells in adjacent rows apart in the route stage's trunk-cell
+  placement, as they are kept from the grid's via stacks. One attempt so far (this release's fills
+  close notches, not these).
 
 The synthesized design has about 27,000 cells, not the 31,000 first planned: ALARM_BITS is 5, the value
 nearest 31,000 within 3 to 5, and no function was added to reach a size.
@@ -166,11 +191,11 @@ Known weaknesses, found by the bench, the mutant analysis or by reading:
 - The transmit checker checks content and pointer rules, not a fixed pointer value, since the
   specification leaves start time and justification timing to the implementation within those rules.
 - The sensor's views are estimates, and the sensor has no layout of its own.
-- The trunk clearance at the start of the ECO still moves 2,083 cells by a site or two and routes 5,115
-  nets again (s14; 3,547 and 8,258 in s11), so the ECO's first round starts from a database that differs
-  from the routed one: in s14 one endpoint stood at -0.445 ns there, behind a net that the rerouting
-  left over the slew limit, until that round's repair.
-- Hold at fast is +0.030 ns at an SRAM data input (s14). An ECO round starts repairing only for a miss
+- The trunk clearance at the start of the ECO still moves 2,132 cells by a site or two and routes 5,165
+  nets again (s20; 2,083 and 5,115 in s14), so the ECO's first round starts from a database that differs
+  from the routed one: in s20 setup stood at -0.266 ns there (s14: -0.445 ns, behind a net that the
+  rerouting left over the slew limit), until that round's repair.
+- Hold at fast is +0.029 ns at an SRAM data input (s20; +0.030 ns in s14). An ECO round starts repairing only for a miss
   (negative setup or hold, an electrical miss or an antenna net), and then repairs hold to a 0.05 ns
   margin before routing. In s14 the second round, entered for an antenna net, took hold to +0.052 ns,
   and its routing brought it back to +0.030 ns, which no later round repairs.
@@ -197,10 +222,10 @@ Known weaknesses, found by the bench, the mutant analysis or by reading:
   The own trunk check's per-net width and spacing columns are those of the segments; patches have their
   own columns.
 - One trunk cell (`clkbuf_leaf_16_clk_core`) has a pin beside a via stack of the grid and no clear place
-  within 60 sites, so it stays there. Its wiring met the rule in s14, but another layout may not.
+  within 60 sites, so it stays there. Its wiring met the rule in s14 and s20, but another layout may not.
 - Metal2 is obstructed beside the two clock pads' narrow `p2c` pins during the route stage only, so an
   ECO that routed those nets again could reach the pins on Metal2 at single width; the ECO holds the
-  trunk as special wiring, so in s14 it did not.
+  trunk as special wiring, so in s14 and s20 it did not.
 - The clock-tree stage makes every clock inverter an `sg13g2_inv_4` after synthesis, so the routed
   netlist differs from the synthesized one by that cell's size; the sign-off equivalence check compares
   the final netlist with the RTL.
@@ -210,5 +235,16 @@ Known weaknesses, found by the bench, the mutant analysis or by reading:
   each walk the clock network from the pads with their own copy of the same loop, and
   `flow/trunk_wire.tcl` (twice) and `flow/trunk.tcl` each turn a cell's pin shapes into die
   coordinates with their own copy of one loop. They were left as they are so that the flow stays the
-  one that release 1.3 was built and signed off with.
+  one that releases 1.3 and 1.3.1 were built and signed off with.
 - The hand-off SPEF scales capacitance per corner but not resistance, as sign-off does.
+- Until commit 46cf350 the trunk step's notch test measured a piece's added metal past other widened
+  pieces too, so a region that two widened pieces covered was tested by neither; `make
+  test-trunk-notch` passed on s18's routed database with no fill for that reason. Release 1.3 (s14)
+  and the runs before passed the sign-off DRC decks, which judge the union, with that test.
+- `make test-trunk-notch` needs a routed build, so `make test` (CI, which builds to placement) does not
+  run it; it was run by hand on the routed databases of s14 and s18 (`runs/s20_signoff.rst`).
+- `ROUTE_SEED` uses the global router's net order only. Its capacity perturbation
+  (`set_global_routing_random -capacities_perturbation_percentage`) stopped on an assertion in this
+  OpenROAD (run s19), a fault of the tool.
+- The stage digests cover every database from the floorplan to the final stage; the GDS has none,
+  since it holds the time it was written.
