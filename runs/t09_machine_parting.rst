@@ -6,7 +6,7 @@ machine of the same kind gave a layout that differs from run s14's from the rout
 sign-off failed on ``record`` alone (``excepted_endpoints`` 7,700 against the recorded 7,698) and its
 clock-trunk check on 4 of 4,021 routed segments, a staircase of Metal2 jogs that the trunk step had
 kept narrow for notches. That machine's digests of each stage's database, through the clock tree, were
-given with the report. This trial found the first stage where the builds part, its cause in the
+given with its figures. This trial found the first stage where the builds part, its cause in the
 project's own clock-tree script, and the fix. It ran on this machine on 2026-12-25 from 20:58 to 21:16.
 
 Method
@@ -19,7 +19,7 @@ synthesized netlist's digest is the MD5 of ``1_synth.v``). Three builds were com
 - s14's build folder (this machine, commit f1b625a, kept under ``/var/cache``);
 - d1: a clone of 192366c on this machine, with s14's ``1_synth.v`` to ``6_place.odb`` copied in and
   ``make cts THREADS=8`` run (the stamps matched, so only the clock-tree stage ran);
-- the other machine's build, by the digests given with its report.
+- the other machine's build, by the digests given with its figures.
 
 Digests
 -------
@@ -102,7 +102,8 @@ which is why the other machine's placement and clock-tree figures repeated s14's
 variant, carried through the stage's four hold sessions, gave 7_cts digest
 9be410b3bdce2c7b2a68e626d26f53fd, the other machine's. So the difference between the two machines is
 this order and nothing else up to the routing stage; the route stage then routed a slightly different
-netlist, and from there the layouts part as the report describes.
+netlist, and from there the layouts part (setup after detailed routing -0.191 ns there, +0.067 ns in
+s14; 1,920 cells legalized around the trunk cells there, 1,927 in s14).
 
 With the macros taken in the order of their names (commit 6e248fb) every variant gave the same
 digest. It is the one that the other machine's order happened to give: carried through the hold
