@@ -236,7 +236,9 @@ dict for {piece_index boxes} $widened_shapes {
         near_shape [$net getName] [[lindex $shape 0] getName] [lrange $shape 1 4] [list $piece_index narrow]
     }
 }
-# A Via1 stands on its pin, so of another net's wire only its Via1 landings stop a piece.
+# A Via1 stands on its pin, so of another net's wire only its Via1 landings can stop a piece (MOVABLE LANDINGS
+# below).
+set other_landings {}
 set trunk_set [dict create]
 foreach net $trunk { dict set trunk_set $net 1 }
 foreach net [$block getNets] {
@@ -255,7 +257,12 @@ foreach net [$block getNets] {
                 if {$piece_path && [lindex $shape 5] eq "SEGMENT"} continue
                 if {[lindex $shape 5] eq "RECT" && [dict exists $piece_patches "$net $path_index [lindex $shape 6]"]} continue
                 set layer [[lindex $shape 0] getName]
-                if {[dict exists $widen_layers $layer]} { near_shape $name $layer [lrange $shape 1 4] }
+                if {![dict exists $widen_layers $layer]} continue
+                if {$landings_only} {
+                    lappend other_landings [list $net $layer [lrange $shape 1 4]]
+                } else {
+                    near_shape $name $layer [lrange $shape 1 4]
+                }
             }
         }
     }
@@ -333,6 +340,139 @@ foreach inst [$block getInsts] {
         near_shape $name $layer [list [expr {min($ax, $bx)}] [expr {min($ay, $by)}] [expr {max($ax, $bx)}] [expr {max($ay, $by)}]]
     }
 }
+
+# MOVABLE LANDINGS
+# Another net's Via1 landing within the rule's spacing of a widened piece stops it only where the Via1's pin has no
+# room for the landing at that spacing from the trunk. Where it has, the net is routed again with the other
+# neighbours (flow/trunk_clear.tcl) and the router takes the pin's access farther away, since the trunk's
+# obstructions cover the old one (run s21: an inv_4's input access on the trunk kept narrow 0.195 um from the
+# Via1 of the cell's own output, which the router had put at the near end of its pin; the pin runs round the
+# input and reaches 1.4 um from it). Room is a place on the centre line of one of the pin's Metal1 shapes where
+# the landing, as large as it is now, would keep the rule's spacing from every Metal2 shape of the trunk, as
+# routed and widened.
+set trunk_metal2 [dict create]
+dict for {net paths} $wires {
+    foreach path $paths {
+        foreach shape [path_shapes $path] {
+            lassign $shape layer x1 y1 x2 y2
+            if {[$layer getName] ne "Metal2"} continue
+            for {set bin_x [expr {$x1 / $bin_size}]} {$bin_x <= $x2 / $bin_size} {incr bin_x} {
+                for {set bin_y [expr {$y1 / $bin_size}]} {$bin_y <= $y2 / $bin_size} {incr bin_y} {
+                    dict lappend trunk_metal2 "$bin_x $bin_y" [list $x1 $y1 $x2 $y2]
+                }
+            }
+        }
+    }
+}
+dict for {piece_index boxes} $widened_shapes {
+    foreach box $boxes {
+        lassign $box layer x1 y1 x2 y2
+        if {[$layer getName] ne "Metal2"} continue
+        for {set bin_x [expr {$x1 / $bin_size}]} {$bin_x <= $x2 / $bin_size} {incr bin_x} {
+            for {set bin_y [expr {$y1 / $bin_size}]} {$bin_y <= $y2 / $bin_size} {incr bin_y} {
+                dict lappend trunk_metal2 "$bin_x $bin_y" [list $x1 $y1 $x2 $y2]
+            }
+        }
+    }
+}
+proc subtract_boxes {boxes cuts} {
+    foreach cut $cuts {
+        set boxes [concat {*}[lmap box $boxes { subtract_box $box $cut }]]
+    }
+    return $boxes
+}
+# The smallest gap from a box to a widened piece of another net on its layer, with that piece's rule spacing.
+proc widened_gap {net_name layer box} {
+    global bins bin_size piece_nets widened_shapes pieces
+    lassign $box x1 y1 x2 y2
+    set gap {Inf 0}
+    for {set bin_x [expr {$x1 / $bin_size}]} {$bin_x <= $x2 / $bin_size} {incr bin_x} {
+        for {set bin_y [expr {$y1 / $bin_size}]} {$bin_y <= $y2 / $bin_size} {incr bin_y} {
+            if {![dict exists $bins "$layer $bin_x $bin_y"]} continue
+            foreach piece_index [dict get $bins "$layer $bin_x $bin_y"] {
+                if {[lindex $piece_nets $piece_index] eq $net_name} continue
+                foreach widened [dict get $widened_shapes $piece_index] {
+                    if {[[lindex $widened 0] getName] ne $layer} continue
+                    set distance [box_distance [lrange $widened 1 4] $box]
+                    if {$distance < [lindex $gap 0]} {
+                        set spacing [[lindex $pieces $piece_index 3] getSpacing]
+                        set gap [list $distance $spacing]
+                    }
+                }
+            }
+        }
+    }
+    return $gap
+}
+# Returns 1 if the landing could stand at the rule's spacing from the trunk elsewhere on the pin under it.
+proc landing_room {net box spacing} {
+    global trunk_metal2 bin_size
+    lassign $box x1 y1 x2 y2
+    set centre_x [expr {($x1 + $x2) / 2}]
+    set centre_y [expr {($y1 + $y2) / 2}]
+    set reach_x [expr {$spacing + ($x2 - $x1) / 2}]
+    set reach_y [expr {$spacing + ($y2 - $y1) / 2}]
+    foreach iterm [$net getITerms] {
+        set shapes {}
+        set under 0
+        set transform [[$iterm getInst] getTransform]
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach pin_box [$mpin getGeometry] {
+                if {[$pin_box getTechLayer] eq "NULL" || [[$pin_box getTechLayer] getName] ne "Metal1"} continue
+                set corners {}
+                foreach {x y} [list [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]] {
+                    set point [odb::Point]
+                    $point setX $x
+                    $point setY $y
+                    $transform apply $point
+                    lappend corners [$point getX] [$point getY]
+                }
+                lassign $corners ax ay bx by
+                set shape [list [expr {min($ax, $bx)}] [expr {min($ay, $by)}] [expr {max($ax, $bx)}] [expr {max($ay, $by)}]]
+                lassign $shape sx1 sy1 sx2 sy2
+                if {$centre_x >= $sx1 && $centre_x <= $sx2 && $centre_y >= $sy1 && $centre_y <= $sy2} { set under 1 }
+                lappend shapes $shape
+            }
+        }
+        if {!$under} continue
+        foreach shape $shapes {
+            lassign $shape sx1 sy1 sx2 sy2
+            # The centre line, two units thick.
+            if {$sx2 - $sx1 >= $sy2 - $sy1} {
+                set middle [expr {($sy1 + $sy2) / 2}]
+                set line [list $sx1 [expr {$middle - 1}] $sx2 [expr {$middle + 1}]]
+            } else {
+                set middle [expr {($sx1 + $sx2) / 2}]
+                set line [list [expr {$middle - 1}] $sy1 [expr {$middle + 1}] $sy2]
+            }
+            set cuts {}
+            lassign $line lx1 ly1 lx2 ly2
+            for {set bin_x [expr {($lx1 - $reach_x) / $bin_size}]} {$bin_x <= ($lx2 + $reach_x) / $bin_size} {incr bin_x} {
+                for {set bin_y [expr {($ly1 - $reach_y) / $bin_size}]} {$bin_y <= ($ly2 + $reach_y) / $bin_size} {incr bin_y} {
+                    if {![dict exists $trunk_metal2 "$bin_x $bin_y"]} continue
+                    foreach trunk_box [dict get $trunk_metal2 "$bin_x $bin_y"] {
+                        lassign $trunk_box tx1 ty1 tx2 ty2
+                        lappend cuts [list [expr {$tx1 - $reach_x}] [expr {$ty1 - $reach_y}] [expr {$tx2 + $reach_x}] [expr {$ty2 + $reach_y}]]
+                    }
+                }
+            }
+            if {[llength [subtract_boxes [list $line] $cuts]]} { return 1 }
+        }
+        return 0
+    }
+    return 0
+}
+set moved_landings {}
+foreach landing $other_landings {
+    lassign $landing net layer box
+    lassign [widened_gap [$net getName] $layer $box] gap spacing
+    if {$gap < $spacing && $layer eq "Metal2" && [landing_room $net $box $spacing]} {
+        lappend moved_landings [$net getName]
+        continue
+    }
+    near_shape [$net getName] $layer $box
+}
+puts "TRUNK [llength $moved_landings] Via1 landings of other nets within the rule's spacing of a widened piece, on pins with room farther away, routed again: [lsort -unique $moved_landings]"
 
 # SPACING
 set piece_index -1
@@ -414,12 +554,6 @@ proc present {source} {
     if {![llength $source]} { return 1 }
     lassign $source piece_index state
     return [expr {([lindex $pieces $piece_index 5] eq "") == ($state eq "widened")}]
-}
-proc subtract_boxes {boxes cuts} {
-    foreach cut $cuts {
-        set boxes [concat {*}[lmap box $boxes { subtract_box $box $cut }]]
-    }
-    return $boxes
 }
 # Returns {distance gap layer} for the first notch of a piece, or nothing. The piece's shapes are its widened
 # shapes and its fills (FILLS below). The metal that each adds is what reaches past the net's shapes that stay

@@ -397,9 +397,14 @@ proc place_beside_trunk {} {
 # the cell's rail if it must, so a pin beside a stack leaves no room to widen that access (run s11: two buffer
 # outputs 0.32 and 0.27 um from a VSS Via1/Via2 stack). Before routing, each trunk cell whose trunk pins, with the
 # access's margin (trunk_blockage_margin) beside them and over the cell's height, reach a supply via's Metal2 is
-# moved along its row by the fewest sites that clear it, and every trunk cell is then locked and given a site of
-# padding on either side while the other cells are legalized, so that cells beside the trunk are placed before
-# routing rather than moved after it. The cells stay locked for the rest of the stage.
+# moved along its row by the fewest sites that clear it, up to 120 either way, and every trunk cell is then locked
+# and given a site of padding on either side while the other cells are legalized, so that cells beside the trunk
+# are placed before routing rather than moved after it. The cells stay locked for the rest of the stage.
+# Two trunk cells in adjacent rows whose pins on different trunk nets come within that margin of each other across
+# the row boundary are kept apart the same way (run s21: two sg13g2_buf_16 of the receive clock stacked in one
+# column, each one's output access routed across the other's row, 0.39 um from the other net's Via2 stack, so
+# that neither could be widened). One of the two, the first by name, moves along its row until its trunk pins
+# clear the other's and the grid's vias by the margin.
 proc supply_via_boxes {layer_name} {
     set boxes {}
     foreach net [[ord::get_db_block] getNets] {
@@ -462,6 +467,43 @@ proc stack_gap {inst x via_bins bin_size} {
     }
     return $gap
 }
+# The x extent of an instance's pins on each trunk net, on Metal1, as placed at x: {x1 x2 net}.
+proc trunk_pin_spans {inst x} {
+    set spans {}
+    set shift [expr {$x - [lindex [$inst getLocation] 0]}]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getNonDefaultRule] eq "NULL"} continue
+        set box [$iterm getBBox]
+        lappend spans [list [expr {[$box xMin] + $shift}] [expr {[$box xMax] + $shift}] $net]
+    }
+    return $spans
+}
+# The smallest gap in x between the trunk pins of inst at x and those of another net of a trunk cell in the row
+# above or below (cells by the y of their lower edge). Returns the gap, negative where they overlap, or Inf.
+proc row_gap {inst x cells_by_row} {
+    set box [$inst getBBox]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    set spans [trunk_pin_spans $inst $x]
+    set gap Inf
+    foreach y [list [$box yMax] [expr {[$box yMin] - $height}]] {
+        if {![dict exists $cells_by_row $y]} continue
+        foreach other [dict get $cells_by_row $y] {
+            set other_box [$other getBBox]
+            if {[$other_box yMax] != [$box yMin] && [$other_box yMin] != [$box yMax]} continue
+            if {[$other_box xMin] > $x + 40000 || [$other_box xMax] < $x - 40000} continue
+            foreach other_span [trunk_pin_spans $other [$other_box xMin]] {
+                lassign $other_span ox1 ox2 other_net
+                foreach span $spans {
+                    lassign $span x1 x2 net
+                    if {$net eq $other_net} continue
+                    set gap [expr {min($gap, max($ox1 - $x2, $x1 - $ox2))}]
+                }
+            }
+        }
+    }
+    return $gap
+}
 proc place_trunk_cells {report_file} {
     set block [ord::get_db_block]
     set trunk_cells [trunk_cells]
@@ -498,19 +540,33 @@ proc place_trunk_cells {report_file} {
         set box [$inst getBBox]
         dict set trunk_boxes $inst [list [expr {[$box xMin] - $site_width}] [$box yMin] [expr {[$box xMax] + $site_width}] [$box yMax]]
     }
+    set cells_by_row [dict create]
+    dict for {inst -} $trunk_cells {
+        if {[$inst getPlacementStatus] ni {PLACED LOCKED}} continue
+        dict lappend cells_by_row [[$inst getBBox] yMin] $inst
+    }
     set report [open $report_file w]
-    puts $report [format "%-60s %-16s %10s %10s %8s" cell master "gap um" "after um" "sites"]
+    puts $report [format "%-60s %-16s %-5s %10s %10s %8s" cell master near "gap um" "after um" "sites"]
     set moved 0
     set kept 0
+    set moved_row 0
     foreach inst [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} [dict keys $trunk_cells]] {
         if {[$inst getPlacementStatus] ni {PLACED LOCKED}} continue
         lassign [$inst getLocation] x y
         set gap [stack_gap $inst $x $via_bins $bin_size]
+        set near via
+        if {$gap >= $margin} {
+            set gap [row_gap $inst $x $cells_by_row]
+            set near row
+        }
         if {$gap >= $margin} continue
         set box [$inst getBBox]
         set width [expr {[$box xMax] - [$box xMin]}]
         set found ""
-        for {set step 1} {$step <= 60 && $found eq ""} {incr step} {
+        # A cell boxed in by other trunk cells may need to go past them (s21's placement: two buf_16 of the transmit
+        # clock's root, stacked in a column of three beside the core's edge, found no place within 60 sites, and
+        # the one that then moved 77 sites left no place within 60 for a third beside a via stack).
+        for {set step 1} {$step <= 120 && $found eq ""} {incr step} {
             foreach direction {1 -1} {
                 set new_x [expr {$x + $direction * $step * $site_width}]
                 set new_box [list $new_x $y [expr {$new_x + $width}] [$box yMax]]
@@ -536,13 +592,15 @@ proc place_trunk_cells {report_file} {
                 if {!$clear} continue
                 set after [stack_gap $inst $new_x $via_bins $bin_size]
                 if {$after < $margin} continue
+                set after [expr {min($after, [row_gap $inst $new_x $cells_by_row])}]
+                if {$after < $margin} continue
                 set found [list $new_x [expr {$direction * $step}] $after]
                 break
             }
         }
         if {$found eq ""} {
             incr kept
-            puts $report [format "%-60s %-16s %10.3f %10s %8s" [$inst getName] [[$inst getMaster] getName] [expr {$gap / 1000.0}] kept -]
+            puts $report [format "%-60s %-16s %-5s %10.3f %10s %8s" [$inst getName] [[$inst getMaster] getName] $near [expr {$gap / 1000.0}] kept -]
             continue
         }
         lassign $found new_x sites after
@@ -550,7 +608,8 @@ proc place_trunk_cells {report_file} {
         set new_box [$inst getBBox]
         dict set trunk_boxes $inst [list [expr {[$new_box xMin] - $site_width}] [$new_box yMin] [expr {[$new_box xMax] + $site_width}] [$new_box yMax]]
         incr moved
-        puts $report [format "%-60s %-16s %10.3f %10.3f %8d" [$inst getName] [[$inst getMaster] getName] [expr {$gap / 1000.0}] [expr {$after / 1000.0}] $sites]
+        if {$near eq "row"} { incr moved_row }
+        puts $report [format "%-60s %-16s %-5s %10.3f %10.3f %8d" [$inst getName] [[$inst getMaster] getName] $near [expr {$gap / 1000.0}] [expr {$after / 1000.0}] $sites]
     }
     close $report
     set before [dict create]
@@ -565,7 +624,7 @@ proc place_trunk_cells {report_file} {
     foreach inst [$block getInsts] {
         if {[dict get $before $inst] ne [$inst getLocation]} { incr displaced }
     }
-    puts "ROUTE trunk cells: [dict size $trunk_cells], $moved moved clear of the grid's vias, $kept kept beside them, $displaced other cells legalized around them"
+    puts "ROUTE trunk cells: [dict size $trunk_cells], $moved moved clear of the grid's vias and of other trunk nets' pins in the rows beside them ([expr {$moved - $moved_row}] and $moved_row), $kept kept, $displaced other cells legalized around them"
     return $kept
 }
 
