@@ -77,16 +77,46 @@ runs/layout.png: $(FLOW_DIR)/final.def flow/picture.py
 # TRUNK_TEST_SCRIPT names another version of the step, to see the test fail on one that keeps the staircase.
 TRUNK_TEST_OUT ?= build/own/trunk_notch
 TRUNK_TEST_SCRIPT ?= flow/trunk.tcl
+# trunk_step_test NAME,OUT,CASE,LINES: the step on the routed build with CASE sourced first; its LINES of the log
+# shown, and a FAIL if it stops or keeps a piece.
+define trunk_step_test
+	@test -s $(FLOW_DIR)/9_route.odb || { echo "TEST $(1): $(FLOW_DIR)/9_route.odb not built: FAIL"; exit 1; }
+	@mkdir -p $(2)
+	$(FLOW_ENV) INPUT_DB=$(FLOW_DIR)/9_route.odb PERTURB=$(3) TEST_OUT=$(2) \
+	    TRUNK_SCRIPT=$(TRUNK_TEST_SCRIPT) $(OPENROAD) flow/test_trunk_notch.tcl > $(2)/test.log 2>&1 \
+	    || { tail -20 $(2)/test.log; echo "TEST $(1): the step stopped: FAIL"; exit 1; }
+	@grep '$(4)' $(2)/test.log
+	@test "$$(grep -c . $(2)/trunk_kept.txt)" = 1 || { cat $(2)/trunk_kept.txt; echo "TEST $(1): pieces kept narrow: FAIL"; exit 1; }
+endef
 test-trunk-notch:
-	@test -s $(FLOW_DIR)/9_route.odb || { echo "TEST trunk_notch: $(FLOW_DIR)/9_route.odb not built: FAIL"; exit 1; }
-	@mkdir -p $(TRUNK_TEST_OUT)
-	$(FLOW_ENV) INPUT_DB=$(FLOW_DIR)/9_route.odb PERTURB=tests/cases/trunk/staircase.tcl TEST_OUT=$(TRUNK_TEST_OUT) \
-	    TRUNK_SCRIPT=$(TRUNK_TEST_SCRIPT) $(OPENROAD) flow/test_trunk_notch.tcl > $(TRUNK_TEST_OUT)/test.log 2>&1 \
-	    || { tail -20 $(TRUNK_TEST_OUT)/test.log; echo "TEST trunk_notch: the step stopped: FAIL"; exit 1; }
-	@grep '^STAIRCASE\|^TRUNK\|^FILL' $(TRUNK_TEST_OUT)/test.log
-	@test "$$(grep -c . $(TRUNK_TEST_OUT)/trunk_kept.txt)" = 1 || \
-	    { cat $(TRUNK_TEST_OUT)/trunk_kept.txt; echo "TEST trunk_notch: pieces kept narrow: FAIL"; exit 1; }
+	$(call trunk_step_test,trunk_notch,$(TRUNK_TEST_OUT),tests/cases/trunk/staircase.tcl,^STAIRCASE\|^TRUNK\|^FILL)
 	@echo "TEST trunk_notch: no piece kept, $$(grep -c '^FILL' $(TRUNK_TEST_OUT)/test.log) fills: PASS"
+
+# The same step with the trunk input access of an sg13g2_inv_4 drawn 0.195 um from a Via1 of the cell's own
+# output, as run s21 had them (tests/cases/trunk/near_landing.tcl): the access must be widened and the output net
+# routed again, nothing kept. Needs 9_route.odb.
+LANDING_TEST_OUT ?= build/own/trunk_landing
+test-trunk-landing:
+	$(call trunk_step_test,trunk_landing,$(LANDING_TEST_OUT),tests/cases/trunk/near_landing.tcl,^NEAR_LANDING\|^TRUNK)
+	@grep -q "^TRUNK .* Via1 landings of other nets .* routed again: .*$$(grep '^NEAR_LANDING' $(LANDING_TEST_OUT)/test.log | sed 's/.*Via1 of \([^ ]*\) at.*/\1/')" \
+	    $(LANDING_TEST_OUT)/test.log || { echo "TEST trunk_landing: the output net is not routed again: FAIL"; exit 1; }
+	@echo "TEST trunk_landing: no piece kept, the output net routed again: PASS"
+
+# The route stage's placement of the trunk cells alone on the clock-tree stage's database (flow/test_trunk_cells.tcl):
+# no two trunk cells in adjacent rows with pins of different trunk nets within the access margin in x, and no
+# trunk pin within it of a supply via's Metal2. TRUNK_WIRE_TEST_SCRIPT names another version of the placement.
+CELLS_TEST_OUT ?= build/own/trunk_cells
+TRUNK_WIRE_TEST_SCRIPT ?= flow/trunk_wire.tcl
+test-trunk-cells:
+	@test -s $(FLOW_DIR)/7_cts.odb || { echo "TEST trunk_cells: $(FLOW_DIR)/7_cts.odb not built: FAIL"; exit 1; }
+	@mkdir -p $(CELLS_TEST_OUT)
+	$(FLOW_ENV) INPUT_DB=$(FLOW_DIR)/7_cts.odb TRUNK_WIRE=$(TRUNK_WIRE_TEST_SCRIPT) TEST_OUT=$(CELLS_TEST_OUT) \
+	    $(OPENROAD) flow/test_trunk_cells.tcl > $(CELLS_TEST_OUT)/test.log 2>&1 \
+	    || { tail -20 $(CELLS_TEST_OUT)/test.log; echo "TEST trunk_cells: the placement stopped: FAIL"; exit 1; }
+	@grep '^ROUTE trunk cells\|^TRUNK_CELLS' $(CELLS_TEST_OUT)/test.log
+	@grep -q '^TRUNK_CELLS .*: 0 pairs .*, 0 cells with' $(CELLS_TEST_OUT)/test.log || \
+	    { cat $(CELLS_TEST_OUT)/trunk_cell_pairs.txt; echo "TEST trunk_cells: trunk pins left within the margin: FAIL"; exit 1; }
+	@echo "TEST trunk_cells: no trunk pin left within the margin: PASS"
 
 # OWN CHECKS
 # Targets that signoff does not measure, judged on the final layout and on the parasitics and IR results in
@@ -94,7 +124,7 @@ test-trunk-notch:
 OWN_DB ?= $(FLOW_DIR)/final.odb
 OWN_SIGNOFF ?= build/signoff/full
 OWN_CHECK_TARGETS = own-scan-shift own-reset-x own-clock-figures own-ir-em own-clock-trunk own-mbist
-.PHONY: own-checks own-checks-selftest check-floorplan-selftest test-trunk-notch $(OWN_CHECK_TARGETS)
+.PHONY: own-checks own-checks-selftest check-floorplan-selftest test-trunk-notch test-trunk-landing test-trunk-cells $(OWN_CHECK_TARGETS)
 
 own-checks:
 	$(MAKE) --no-print-directory -k $(OWN_CHECK_TARGETS)
