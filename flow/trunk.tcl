@@ -213,7 +213,7 @@ proc near_shape {net layer box {source {}}} {
                     if {![dict exists $nearest $piece_index] || $distance < [lindex [dict get $nearest $piece_index] 0]} {
                         dict set nearest $piece_index [list $distance $net]
                     }
-                    if {$distance < 2000} { dict lappend neighbours $piece_index [list $box $net $layer] }
+                    if {$distance < 2000} { dict lappend neighbours $piece_index [list $box $net $layer $source] }
                 }
             }
         }
@@ -542,6 +542,50 @@ foreach piece $pieces {
         if {[lindex $pieces $piece_index 5] eq ""} break
     }
 }
+
+# SPACING AGAIN
+# The spacing above took every other piece at its widened size, a patch grown about its centre. A piece kept for
+# spacing is measured again once patches have been grown on one side, against the shapes that do not move and the
+# other pieces as they now stand, widened and narrow, and widened if it now keeps the rule's spacing (run s23: two
+# Metal2 pieces of clk_core kept 0.33 um from a patch of the next delay buffer's output as grown about its
+# centre, while that patch was grown on its far side alone).
+set respaced 0
+set piece_index -1
+foreach piece $pieces {
+    incr piece_index
+    lassign $piece net path_index thin rule extensions reason kind
+    if {!$one_sided || $reason ne "spacing" || $rule eq "" || ![dict exists $neighbours $piece_index]} continue
+    if {$kind eq "patch"} continue
+    set distance Inf
+    set other_pieces [dict create]
+    set own [dict get $widened_shapes $piece_index]
+    foreach neighbour [dict get $neighbours $piece_index] {
+        lassign $neighbour box other layer source
+        if {[llength $source]} {
+            dict set other_pieces [lindex $source 0] 1
+            continue
+        }
+        foreach widened $own {
+            if {[[lindex $widened 0] getName] eq $layer} { set distance [expr {min($distance, [box_distance [lrange $widened 1 4] $box])}] }
+        }
+    }
+    foreach other [dict keys $other_pieces] {
+        set shapes [dict get $widened_shapes $other]
+        foreach shape [lindex $pieces $other 2] { lappend shapes [lrange $shape 0 4] }
+        foreach shape $shapes {
+            foreach widened $own {
+                if {[lindex $widened 0] eq [lindex $shape 0]} {
+                    set distance [expr {min($distance, [box_distance [lrange $widened 1 4] [lrange $shape 1 4]])}]
+                }
+            }
+        }
+    }
+    if {$distance < [$rule getSpacing]} continue
+    lset pieces $piece_index 5 ""
+    dict set nearest $piece_index [list $distance -]
+    incr respaced
+}
+puts "TRUNK $respaced pieces kept for spacing widened once patches had been grown on one side"
 
 # NOTCHES
 # Widening adds metal only where the widened shape reaches past the shapes of its own net that stay. Each added
