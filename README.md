@@ -90,9 +90,16 @@ Every stage writes a digest of its database into its log and into `build/flow/re
 the MD5 of the DEF that OpenROAD writes from it on one thread (`flow/digest.tcl`), and for synthesis the
 MD5 of the netlist. `make digests` lists them in stage order, so that two builds can be compared stage by
 stage. `ROUTE_SEED=N` perturbs global routing with seed N and so builds another routed layout of the same
-commit (a release leaves it unset; the thread count gives the same layout at 6 and 8 threads). `make
-test-trunk-notch` runs the ECO's trunk step on a routed build with a staircase of short Metal2 jogs added
-to one clock net (`tests/cases/trunk/`) and passes only if no piece is left narrow.
+commit (a release leaves it unset; the thread count gives the same layout at 6 and 8 threads). Three
+tests run a piece of the trunk handling on a build of the whole flow, each with an input from
+`tests/cases/trunk/`: `make test-trunk-notch` runs the ECO's trunk step on the routed build with a
+staircase of short Metal2 jogs added to one clock net, and `make test-trunk-landing` with a clock
+inverter's input access drawn 0.195 um from a Via1 of its own output (run s21); each passes only if no
+piece is left narrow, the second also only if the output net is routed again. `make test-trunk-cells`
+runs the route stage's trunk-cell placement alone on the clock-tree database and passes only if no
+trunk pin is left within the access margin of a supply via or of another trunk net's pin in the row
+above or below, as counted by the test itself. `TRUNK_TEST_SCRIPT` and `TRUNK_WIRE_TEST_SCRIPT` name
+another version of the step or of the placement, to see a test fail.
 
 Rebuilding on another machine: the flow takes nothing from the machine but the tools and the kit, and
 no script orders anything by memory address any more (the clock-tree stage did until release 1.3.1,
@@ -147,8 +154,8 @@ stage digests (of s14's, s11's, s08's and s05's, releases 1.3 to 1.0, in `runs/s
 | `views/` | the sensor's LEF and Liberty (estimates) and their generator |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `doc/` | design plan (the specification), interface specification, design review, integration notes |
-| `runs/` | run table, run records and the layout picture |
-| `tests/cases/` | bad inputs for the own checks' self-test, and the trunk step's staircase |
+| `runs/` | run table, run records, the layout picture and the generator of the worst-path excerpts |
+| `tests/cases/` | bad inputs for the own checks' self-test, and the inputs of the trunk tests |
 
 ## Open items
 
@@ -210,10 +217,13 @@ Known weaknesses, found by the bench, the mutant analysis or by reading:
   net, and closes a notch between widened pieces of one net with a fill of the net's own metal, at least
   the rule's width each way (release 1.3.1). A patch grown on one side or across a notch is judged for
   spacing against the neighbours as they stood before the other patches were grown, so two such patches
-  side by side could come too close; the own trunk check and the DRC decks judge the result.
+  side by side could come too close; the own trunk check and the DRC decks judge the result. A segment
+  kept for spacing is measured again once patches have been grown on one side (since a8a43f6; run s23
+  kept two for a patch that had then moved away); a patch is not measured again.
 - The trunk step can still keep a piece narrow: where its widened shape comes within the rule's spacing
-  of a shape that stays (another net's Via1 landing, a pin, an obstruction, supply metal or another
-  trunk net; a patch is then also tried grown on one side, a segment is not); where a notch's fill would
+  of a shape that stays (another net's Via1 landing on a pin with no room for it farther away, a pin, an
+  obstruction, supply metal or another trunk net; a patch is then also tried grown on one side, a
+  segment is not); where a notch's fill would
   come within the rule's spacing of another net, or four fills do not close a piece's notches; and on a
   layer without the rule. Every such piece is listed in `build/flow/reports/trunk_kept.txt`, and the
   ECO then stops right after the trunk step (`TRUNK n pieces kept narrow ... stopped`), before its
@@ -221,8 +231,15 @@ Known weaknesses, found by the bench, the mutant analysis or by reading:
   (a free zone) are not stopped on; the own clock-trunk check reports them at sign-off.
   The own trunk check's per-net width and spacing columns are those of the segments; patches have their
   own columns.
-- One trunk cell (`clkbuf_leaf_16_clk_core`) has a pin beside a via stack of the grid and no clear place
-  within 60 sites, so it stays there. Its wiring met the rule in s14 and s20, but another layout may not.
+- Another net's Via1 landing that a widened trunk piece would come too near is routed again, when its pin
+  has room for it farther away (since 93511a0); the router then has to find that access. Where it does
+  not, its marker becomes a free zone and the own trunk check reports the trunk there at sign-off.
+- The route stage's trunk-cell placement moves a trunk cell up to 120 sites along its row to clear the
+  grid's via stacks and, since 93511a0, the pins of other trunk nets in the rows above and below; in s24
+  and s25 it moved 431 cells (58 of them for the rows) and kept none. A cell with no clear place within
+  120 sites would stay (listed in `build/flow/reports/trunk_cells.txt`), and its wiring might then not
+  meet the rule. The rule keeps pins apart, not the router's accesses: run s23's two pins were 1.0 um
+  apart and their accesses still came within the rule's spacing, which the trunk step then closed.
 - Metal2 is obstructed beside the two clock pads' narrow `p2c` pins during the route stage only, so an
   ECO that routed those nets again could reach the pins on Metal2 at single width; the ECO holds the
   trunk as special wiring, so in s14 and s20 it did not.
@@ -235,14 +252,20 @@ Known weaknesses, found by the bench, the mutant analysis or by reading:
   each walk the clock network from the pads with their own copy of the same loop, and
   `flow/trunk_wire.tcl` (twice) and `flow/trunk.tcl` each turn a cell's pin shapes into die
   coordinates with their own copy of one loop. They were left as they are so that the flow stays the
-  one that releases 1.3 and 1.3.1 were built and signed off with.
+  one that releases 1.3 and 1.3.1 were built and signed off with. Release 1.3.2 added two more of the
+  kind: the trunk step's test for room on a pin (`landing_room` in `flow/trunk.tcl`) turns pin shapes
+  into die coordinates with another copy of that loop, and fills its bins with a copy of the binning
+  loop above it. `flow/test_trunk_cells.tcl` collects the grid's via shapes with its own loop, like
+  `supply_via_boxes` in `flow/trunk_wire.tcl`, on purpose, so that the test does not count with the
+  code that it tests.
 - The hand-off SPEF scales capacitance per corner but not resistance, as sign-off does.
 - Until commit 46cf350 the trunk step's notch test measured a piece's added metal past other widened
   pieces too, so a region that two widened pieces covered was tested by neither; `make
   test-trunk-notch` passed on s18's routed database with no fill for that reason. Release 1.3 (s14)
   and the runs before passed the sign-off DRC decks, which judge the union, with that test.
-- `make test-trunk-notch` needs a routed build, so `make test` (CI, which builds to placement) does not
-  run it; it was run by hand on the routed databases of s14 and s18 (`runs/s20_signoff.rst`).
+- `make test-trunk-notch` and `make test-trunk-landing` need a routed build and `make test-trunk-cells`
+  the clock-tree stage's, so `make test` (CI, which builds to placement) runs none of them. They were run
+  by hand on the builds of s14, s18, s20 and s21 (`runs/s20_signoff.rst`, `runs/s24_signoff.rst`).
 - `ROUTE_SEED` uses the global router's net order only. Its capacity perturbation
   (`set_global_routing_random -capacities_perturbation_percentage`) stopped on an assertion in this
   OpenROAD (run s19), a fault of the tool.
