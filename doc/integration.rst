@@ -9,12 +9,13 @@ pins and registers in the interface specification. These notes give what a board
 engineer needs on top of those two documents.
 
 Measured figures marked (s03) come from the sign-off run s03, on the layout that commit c9c295e builds
-(RTL of commit bd1e912). Release 1.3.1 is the layout of run s20 (commit 0b9fc66, same RTL), which gave
-SIGNOFF PASS with every project check passing and passed the release bars; its timing, power and IR
+(RTL of commit bd1e912). Release 1.3.2 is the layout of run s24 (commit a8a43f6, same RTL), which gave
+SIGNOFF PASS with every project check passing and was then run against the release bars; its timing, power and IR
 figures are summarised in the design's README and differ from s03's by little except setup, hold and
-electrical limits, which s20 meets at every corner. A rebuild of commit 0b9fc66 with the same tools
-gives the same databases stage by stage (``make digests`` lists each stage's digest, to compare with
-``runs/s20/digests.txt``). Pad positions and the pad ring did not change
+electrical limits, which s24 meets at every corner. A second layout of the same commit (run s25, built
+with ``ROUTE_SEED=1``) passed the same checks. A rebuild of commit a8a43f6 with the same tools gives the
+same databases stage by stage (``make digests`` lists each stage's digest, to compare with
+``runs/s24/digests.txt``). Pad positions and the pad ring did not change
 between the runs. Figures that rest on the sensor's own views are estimates and are marked so. The
 chip is signed off; what the repository leaves open is listed at the end.
 
@@ -866,10 +867,10 @@ Open items
 ----------
 
 The sign-off pending list is empty. The clock trunk has every routed segment and patch at double width
-and double spacing in s20 (0 of 4,021 segments and 0 of 2,018 patches under either; charging current at
-most 5.7% of the DC limit). On a second layout of the same commit, built with ``ROUTE_SEED=1`` (run
-s21), the flow stopped at the ECO's trunk step with four trunk pieces kept narrow at two places; that
-layout is not a release, and the design's README lists the item as open.
+and double spacing in s24 (0 of 3,944 segments and 0 of 1,977 patches under either; charging current at
+most 5.9% of the DC limit), and in the second layout s25 as well. Two layouts of one commit were tried;
+on another, the flow stops at the ECO's trunk step if that step keeps a trunk piece narrow, and the
+design's README lists what it can still keep.
 
 Other points that the repository leaves open:
 

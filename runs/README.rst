@@ -508,3 +508,69 @@ whose commit cannot be established, and its record column then says what is know
      - 755,100 (sign-off figure)
      - not read
      - ``s20_signoff.rst``
+   * - t10
+     - 93511a0's trunk step and clearance on s21's routed database; the route stage's trunk-cell placement
+       alone on the clock-tree database of s20 and s21, with 60 and 120 sites; a8a43f6's trunk step alone
+       on the routed databases of s22 and s23 (scratch builds)
+     - trunk clearance, or placement, or trunk step; nothing written back
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - 0 router markers after the clearance on s21's database
+     - 27,044
+     - not read
+     - not read
+     - ``s24_signoff.rst`` (what changed since release 1.3.1)
+   * - s22
+     - 93511a0, clean clone, empty build folder, ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``
+     - stopped by hand in the ECO's rounds once a8a43f6 changed the flow; routed as s24, trunk step kept
+       nothing
+     - 0.014 (after route)
+     - 0.000
+     - 0.136 (slow), 0.033 (fast), after route
+     - 0
+     - 0 (router)
+     - 27,044
+     - not read
+     - not read
+     - ``s24_signoff.rst`` (stopped runs)
+   * - s23
+     - 93511a0, clean clone, empty build folder, ``make signoff THREADS=6 ROUTE_SEED=1``
+     - stopped at the ECO's trunk step: 2 segments of ``clk_core`` kept for spacing against a patch as
+       grown about its centre
+     - -0.353 (after route)
+     - -0.486 (after route)
+     - 0.132 (slow), 0.025 (fast), after route
+     - 0
+     - 0 (router)
+     - 27,044
+     - not read
+     - not read
+     - ``s24_signoff.rst`` (stopped runs)
+   * - s24
+     - a8a43f6, clean clone, empty build folder, one uninterrupted ``make signoff THREADS=8
+       SIGNOFF_FLAGS=--record``
+     - sign-off, every check: SIGNOFF PASS; every own check passes; release bars started after it
+     - 0.105
+     - 0.000
+     - 0.162 (slow), 0.021 (fast); shift 0.021 (fast)
+     - 0
+     - 0 (router); 0 deck markers
+     - 27,044
+     - 756,329
+     - 59.07
+     - ``s24_signoff.rst``
+   * - s25
+     - a8a43f6, clean clone, empty build folder, one uninterrupted ``make signoff THREADS=6 ROUTE_SEED=1
+       SIGNOFF_FLAGS=--record`` (a second layout of s24's commit)
+     - sign-off, every check: SIGNOFF PASS; every own check passes
+     - 0.078
+     - 0.000
+     - 0.142 (slow), 0.026 (fast); shift 0.026 (fast)
+     - 0
+     - 0 (router); 0 deck markers
+     - 27,044
+     - 755,113
+     - 59.05
+     - ``s24_signoff.rst``
