@@ -10,7 +10,7 @@ engineer needs on top of those two documents.
 
 Measured figures marked (s03) come from the sign-off run s03, on the layout that commit c9c295e builds
 (RTL of commit bd1e912). Release 1.3.2 is the layout of run s24 (commit a8a43f6, same RTL), which gave
-SIGNOFF PASS with every project check passing and was then run against the release bars; its timing, power and IR
+SIGNOFF PASS with every project check passing passed the release bars; its timing, power and IR
 figures are summarised in the design's README and differ from s03's by little except setup, hold and
 electrical limits, which s24 meets at every corner. A second layout of the same commit (run s25, built
 with ``ROUTE_SEED=1``) passed the same checks. A rebuild of commit a8a43f6 with the same tools gives the

@@ -551,7 +551,7 @@ whose commit cannot be established, and its record column then says what is know
    * - s24
      - a8a43f6, clean clone, empty build folder, one uninterrupted ``make signoff THREADS=8
        SIGNOFF_FLAGS=--record``
-     - sign-off, every check: SIGNOFF PASS; every own check passes; release bars started after it
+     - sign-off, every check: SIGNOFF PASS; every own check passes; release bars passed
      - 0.105
      - 0.000
      - 0.162 (slow), 0.021 (fast); shift 0.021 (fast)

@@ -6,7 +6,9 @@ testbench and reference model as in release 1.3. Its sign-off run s24 ran once, 
 clean clone of a8a43f6 with an empty build folder and an empty HOME (``make signoff THREADS=8
 SIGNOFF_FLAGS=--record``, 04:07:32 to 07:40:03), and gave SIGNOFF PASS with 28 checks passed and every
 project check passing. After it had exited, the release bars (``signoff run signoff/gambrel_tpp.toml
---release -j 8``) were started on the same build at 07:43:11, with the clone at commit 10ac88b. Run s25 built a second layout of the same commit (``ROUTE_SEED=1``, 6
+--release -j 8``) passed on the same build (07:43:11 to 08:10:53, clone at commit 10ac88b, 30 checks
+passed with the lock and the record; ``runs/s24/release.txt``; its DRC left out the kit's extra rules, as
+the command does for a release of over 10,000 cells, while s24's DRC ran them). Run s25 built a second layout of the same commit (``ROUTE_SEED=1``, 6
 threads, side by side with s24), which differs from s24's from the route stage on, and it too gave
 SIGNOFF PASS with 28 checks passed and every project check passing, without a stop or a step by hand.
 The figures are in ``runs/signoff.csv`` (s24's), and ``runs/s24_signoff.rst`` is the record of both

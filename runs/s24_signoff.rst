@@ -43,8 +43,9 @@ places. Three changes of the flow, each at one cause:
   the search goes up to 120 sites either way (60 before). Trial on the clock-tree database of s20 and s21
   (the placement alone): with 60 sites, 428 cells moved and five kept, and two cells of the transmit
   clock's root (``clkbuf_0_tx_clk_core`` and ``clkbuf_1_0_0_tx_clk_core_regs``, a column of three
-  ``sg13g2_buf_16`` beside the core's edge) found no place; with 120 sites for the rows only, one cell
-  beside a via stack was kept instead; with 120 for both, 431 moved (373 for vias, 58 for rows), none
+  ``sg13g2_buf_16`` beside the core's edge) found no place; with 120 sites for the rows only, two cells
+  beside via stacks were kept instead (one of them ``clkbuf_leaf_16_clk_core``, which release 1.3.1 kept
+  too); with 120 for both, 431 moved (373 for vias, 58 for rows), none
   kept, and no such pair left.
 - a8a43f6, trunk step (SPACING AGAIN): a segment kept for spacing is measured again once patches have
   been grown on one side. The spacing test takes every other piece at its widened size, a patch grown
@@ -177,8 +178,19 @@ Release bars
 ``make signoff`` exited at 07:40:03. The clone was then brought to commit 10ac88b, which adds to a8a43f6
 the recorded figures (``runs/signoff.csv``, copied from the clone), ``runs/worst_paths.py`` and README
 text, none of which a stage of the flow reads. ``signoff/pending`` was already empty. ``signoff run
-signoff/gambrel_tpp.toml --release -j 8`` was started on the same build folder at 07:43:11, with the
-locked limits beside the clone; its result is not yet recorded here.
+signoff/gambrel_tpp.toml --release -j 8`` then ran on the same build folder from 07:43:11 to 08:10:53,
+with the locked limits beside the clone:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS gambrel_tpp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every recorded figure agreed with s24's. The release run's DRC left the kit's extra rules out, by the
+command's own choice for a release of over 10,000 cells (its note says so); s24's DRC ran them and
+passed. The whole output is in ``runs/s24/release.txt``. The release bars were not run on s25's build:
+its figures are not the recorded ones.
 
 Stopped runs
 ------------

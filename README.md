@@ -15,7 +15,7 @@ memory BIST.
 an empty build folder in one uninterrupted `make signoff`: the sign-off command gives SIGNOFF PASS (28
 checks passed, none failed) and every project check passes, the clock trunk included (every routed
 segment and patch at double width and double spacing). After `make signoff` had exited, the release bars
-(`signoff run --release`) were started on the same build at 07:43:11 (commit 10ac88b); their result is recorded in `runs/s24_signoff.rst` once they end, and `signoff/pending` is empty. Run s25 built a
+(`signoff run --release`) passed on the same build (30 checks with the lock and the record; its DRC left out the kit's extra rules, as the command does for a release of over 10,000 cells, while s24's DRC ran them), and `signoff/pending` is empty. Run s25 built a
 second layout of the same commit (`ROUTE_SEED=1`, which changes routing from the route stage on) the same
 way, and it too gives SIGNOFF PASS with every project check passing. Release 1.3.2 is the layout that
 commit a8a43f6 builds (RTL frozen at commit bd1e912, testbench and reference model as in release 1.3);
@@ -38,7 +38,7 @@ built and signed off the same way; its figures are in the record.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; release bars started after it (see the record); the second layout s25 SIGNOFF PASS, 28 checks passed | s24, s25 |
+| sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; release bars passed (30 checks with the lock and the record); the second layout s25 SIGNOFF PASS, 28 checks passed | s24, s25 |
 | cells (synthesized, ALARM_BITS = 5) | at most 54,000 | 27,044 at sign-off (6,091 registers); 41,456 placed with tree, repair, hold, tie and diode cells | s24 |
 | die area | at most 8,702,500 um2 | 8,702,500 um2 (2,950 um square) | s24 |
 | utilization at the floorplan | 53% | 52.91% | s24 (own check) |
