@@ -526,10 +526,13 @@ meet these figures at the pins:
      - at least 50 ns
    * - ``spi_csn`` high between frames
      - at least 100 ns
-   * - ``spi_mosi`` setup and hold to ``spi_sck`` rise
-     - at least 10 ns each
+   * - ``spi_mosi`` setup to ``spi_sck`` rise
+     - at least 10 ns
+   * - ``spi_mosi`` hold after ``spi_sck`` rise
+     - at least 20 ns
    * - ``spi_miso`` valid after ``spi_sck`` fall
-     - at most 25.7 ns plus the two pad paths, about 34 ns at slow (s03)
+     - at most 25.7 ns plus the ``spi_sck`` input path and the ``spi_miso`` output path, each
+       bounded to 8.573 ns by the constraints, about 34 ns at slow (s03)
    * - ``spi_miso`` hold after ``spi_sck`` fall
      - at least 17.1 ns
 

@@ -229,10 +229,10 @@ edge). A frame starts when ``spi_csn`` falls and ends when it rises.
 
 1. Byte 0 is ``{W, addr[14:8]}``, with W = 1 for a write. Byte 1 is ``addr[7:0]``.
 2. Write: 32-bit words follow, MSB first. A word is committed when its 32nd bit is sampled, and the
-   address increments after each word.
+   address increments after each word and wraps from 0x7FFF to 0x0000.
 3. Read: 8 dummy bits follow, during which MISO is 0. Then 32-bit words are sent, MSB first, and the
-   address increments after each word. The first bit of a word is on MISO after the falling edge that
-   ends the previous bit period.
+   address increments after each word and wraps from 0x7FFF to 0x0000. The first bit of a word is
+   on MISO after the falling edge that ends the previous bit period.
 4. A partial word when ``spi_csn`` rises is discarded.
 
 The port fetches the first word when the address LSB is sampled, and each later word at bit 24 of
@@ -260,15 +260,23 @@ Parameter                                   Value            Derivation
 last ``spi_sck`` fall to ``spi_csn`` rise   >= 50 ns         synchronizer and last word commit
 ``spi_csn`` high between frames             >= 100 ns
 ``spi_mosi`` setup to ``spi_sck`` rise      >= 10 ns         one ``clk`` cycle of synchronizer skew
-``spi_mosi`` hold after ``spi_sck`` rise    >= 10 ns         as setup
-``spi_miso`` valid after ``spi_sck`` fall   <= 25.7 ns       third ``clk`` edge after the fall, plus
-                                            plus pads        the two pads
+``spi_mosi`` hold after ``spi_sck`` rise    >= 20 ns         one ``clk`` cycle of synchronizer
+                                                             uncertainty and up to one period of
+                                                             pad-path difference that the
+                                                             constraints allow
+``spi_miso`` valid after ``spi_sck`` fall   <= 25.7 ns       third ``clk`` edge after the fall
+                                            plus pads        plus the ``spi_sck`` input path and
+                                                             the ``spi_miso`` output path, each
+                                                             bounded to 8.573 ns by the constraints
 ``spi_miso`` hold after ``spi_sck`` fall    >= 17.1 ns       never before 2 ``clk`` cycles
 ==========================================  ===============  ==========================================
 
 - MISO changes on the third ``clk`` edge after the fall of ``spi_sck``, 17.1 to 25.7 ns after it. The
-  ``spi_sck`` input pad and the ``spi_miso`` output pad (about 4.2 ns into 10 pF at the slow corner)
-  add to both figures.
+  ``spi_sck`` input path and the ``spi_miso`` output path add to both figures.
+- MOSI is taken at the ``clk`` edge that first samples ``spi_sck`` high, up to one period after the
+  rise reaches its flop. The constraints bound the ``spi_sck`` and ``spi_mosi`` pad paths to
+  8.573 ns each but not against each other, which the hold figure covers. A mode-0 host changes
+  MOSI on the falling edge, 40 ns or more after the rise.
 - At 10 MHz the host samples MISO 50 ns after the falling edge, which leaves 50 - 25.7 = 24.3 ns for
   both pads and the host's setup.
 - A written word is committed at about the fourth ``clk`` edge after its 32nd ``spi_sck`` rise.
@@ -376,7 +384,8 @@ Field notes:
   outstanding. BIST_EN = 1 holds ``run`` at 0.
 - RX_RESET holds the ``rx_clk`` domain in reset while it is 1 (design plan, section RX_RESET).
 - BIST_START written as 1 together with BIST_EN = 1 is kept pending until BIST mode is entered, and
-  reads 1 until then. Written with BIST_EN = 0 it is dropped.
+  reads 1 until then. Written with BIST_EN = 0 it is dropped. BIST_DONE and BIST_RESULT hold until
+  the next BIST_START or reset.
 - SENSOR_START starts a conversion and reads 0. A start while SENSOR_BUSY is 1 is ignored.
   SENSOR_SEL is a level that selects temperature (0) or the process monitor (1). SENSOR_RESULT is 0
   after reset and takes the new result where SENSOR_BUSY falls.
@@ -434,13 +443,16 @@ Where two requests can meet on one address or resource, the outcome is as follow
    * - SPI memory access (MEM, and COUNT with RUN = 0) against the datapath
      - Taken only while raw access is allowed, which needs INIT_DONE = 1, RUN = 0, no BIST request
        and the end of the quiet period. Otherwise a write is ignored, a read returns 0, and
-       ACCESS_ERR is set (for a read when the word starts on MISO, for a write at its commit). An SPI
+       ACCESS_ERR is set (for a read when the host clocks the word's first bit, at its first
+       ``spi_sck`` rise, and for a write at its commit). An SPI
        frame cannot present a memory address sooner than 16 bit periods after the CTRL write, so the
        quiet period is never seen from the pins.
    * - SPI memory or COUNT access during the initialization sweep
      - Refused as above. Register accesses are taken.
-   * - SPI frame whose ``spi_csn`` fell during reset
-     - Ignored until its end. The next frame after ``spi_csn`` has been high is taken.
+   * - SPI frame near the release of ``rst_n``
+     - Ignored until its end if ``spi_csn`` fell before ``rst_n`` rose. A frame whose ``spi_csn``
+       falls within 4 ``clk`` cycles after ``rst_n`` rises may be taken or ignored, and a later one
+       is taken. The next frame after ``spi_csn`` has been high is taken.
    * - Alarm event and write-1-to-clear of the same bit
      - The event wins, and the bit stays 1, when the event is in the cycle before the clear's commit
        cycle. An earlier event is cleared by the write, and a later one sets the bit again.

@@ -251,8 +251,8 @@ not monitored, and its J1 is the byte at the pointer position.
   it carries data. The stuff byte of a positive justification, V1, V2, V4 and a V3 without data are
   excluded. At V5 the accumulator is compared with V5[7:6] and then restarts from V5's own parity.
   0 to 2 errors per V5 count into the BIP counter.
-- The first V5 after a restart is not checked, because the accumulator does not yet cover a whole
-  multiframe. ``poh[31]`` marks the accumulator valid. It is set at each V5 and cleared by an epoch
+- The first V5 after a restart is not checked for BIP-2, because the accumulator does not yet cover a
+  whole multiframe. Its REI, RDI and label are taken. ``poh[31]`` marks the accumulator valid. It is set at each V5 and cleared by an epoch
   change or an accepted pointer, so checking starts at the second V5.
 - REI (V5 bit 5) counts into the REI counter. RFI (bit 4) is ignored.
 - RDI (bit 0) raises the RDI alarm after 5 consecutive V5 bytes with RDI = 1 and clears it after 5
@@ -331,6 +331,8 @@ pipeline leaves it room. It reads the committed write offset from ``wctx`` and t
 in port-A cycles without a receive byte, and the read offset from ``rctx`` in port-A cycle 2 of the
 transmit slot.
 
+- It visits one tributary every one or two transmit slots, as the receive pipeline leaves port A
+  free, so a sweep takes 8.6 us, and up to twice that under full receive traffic.
 - The fill is ``committed words x 4 - read offset`` modulo 32, with a target of 16.
 - Fill >= 20 requests a negative justification for the next multiframe (one extra data byte in V3),
   fill <= 12 a positive one (stuff at position 35, 26 or 0).
@@ -461,7 +463,8 @@ Bits       Field
 [31:30]    BIP-2 accumulator over the VC bytes since the last V5
 =========  ===========================================================================
 
-A locked preload is state 01 with the pointer value and every other field 0.
+A locked preload is state 01 with the pointer value and every other field 0. Outside a run in
+progress the values of [14:12], [16:15] and [18:17] are free, and a preload writes them 0.
 
 ``poh`` (written by ``tpp_ptrint``):
 
@@ -620,7 +623,8 @@ Global breaks put every VC into the hunt:
   window),
 - a C1/J0 misplaced or missing while locked. C1/J0 is looked for in lane 0 only.
 
-After a global break every VC waits for J1, and a J1 is taken only after a new C1/J0.
+After a global break every VC waits for J1, and a J1 is taken only after a new C1/J0. A misplaced
+C1/J0 that causes the break counts as that new C1/J0.
 
 A VC alone enters the hunt on these events:
 
@@ -631,7 +635,7 @@ A VC alone enters the hunt on these events:
 - A change of ``AU3[au]`` puts that AU's groups into the hunt at once, and they wait for the next
   C1/J0 without a global break.
 - ``TU3`` and ``TU11`` are copied per group at every accepted J1 of the VC. If the copy changes the
-  VC's structure, the VC hunts from that J1. It stays aligned and leaves by the rule below.
+  VC's structure, the VC hunts from that J1, and an H4 acquisition under way starts again. It stays aligned and leaves by the rule below.
 
 A word with a parity error is still used for its data but is not trusted for its C1/J0, J1 or H4 marks.
 The counters carry on as if those marks were where expected.
@@ -806,9 +810,10 @@ No port accepts a transfer while the logic behind it is in reset or in its initi
 - Receive bus: no word is written into the FIFO while the ``rx_clk`` domain is in reset, and the FIFO
   delivers no word until ``rx_ready`` is set. Position decode pops and drops words before
   ``INIT_DONE`` and while ``RUN`` is 0.
-- SPI: a frame whose ``spi_csn`` fell while the ``clk`` domain was in reset is ignored until its end,
-  because a frame starts only on a falling edge of ``spi_csn`` seen after ``spi_csn`` was high after
-  reset. During the sweep register accesses are taken, and memory and counter accesses are refused.
+- SPI: a frame whose ``spi_csn`` fell before ``rst_n`` rose is ignored until its end, because a frame
+  starts only on a falling edge of ``spi_csn`` seen after ``spi_csn`` was high after reset. A frame
+  whose ``spi_csn`` falls within 4 ``clk`` cycles after ``rst_n`` rises may be taken or ignored, and a
+  later one is taken. During the sweep register accesses are taken, and memory and counter accesses are refused.
 - ``tx_fs``: ignored while the ``clk`` domain is in reset.
 - Transmit bus: while the ``clk`` domain is in reset it holds the reset word, zero data and markers
   with ``tx_par`` = 1 (odd parity), and ``tx_clk`` is low. After the release the reset word stays
