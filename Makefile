@@ -165,6 +165,11 @@ own-checks-selftest:
 	$(call expect_failure,ir_em,python3 checks/ir_em.py --db $(SELFTEST_DB) --ir tests/cases/ir_em,lacks the columns)
 	$(call expect_failure,ir_em_power,python3 checks/ir_em.py --db $(SELFTEST_DB) \
 	    --signoff tests/cases/ir_em_power,not the workload)
+# A Via1 array of 14 cuts at 0.15 mA, which is 74% of 0.4 mA/um2 over its cut area and would be 2.7% of 0.4 mA a
+# cut. The case is copied so that its IR results are newer than the database.
+	@rm -rf $(SELFTEST_OUT)/ir_em_cuts_case && mkdir -p $(SELFTEST_OUT) && cp -r tests/cases/ir_em_cuts $(SELFTEST_OUT)/ir_em_cuts_case
+	$(call expect_failure,ir_em_cuts,python3 checks/ir_em.py --db $(SELFTEST_DB) \
+	    --signoff $(SELFTEST_OUT)/ir_em_cuts_case,worst Via1 VSS at)
 	$(call expect_failure,clock_trunk,python3 checks/clock_trunk.py --db $(SELFTEST_DB) \
 	    --lef tests/cases/clock_trunk/low_dc_limit.lef,of their DC limit)
 	$(call expect_failure,mbist,python3 checks/mbist.py --db $(SELFTEST_DB) --macros rctx \

@@ -124,7 +124,8 @@ def icarus(sources, top, image, log):
     run(["iverilog", "-g2012", "-DFUNCTIONAL", "-s", top, "-o", image] + list(sources), 600, log)
 
 
-# DC current limits of the technology LEF, mA per um of width or per cut
+# DC current limits of the technology LEF, mA per um of width on a routing layer and mA per um2 of cut area on a
+# cut layer
 def dc_limits(path):
     limits = {}
     layer = None
@@ -137,3 +138,15 @@ def dc_limits(path):
                 raise CheckError(f"cannot read {line.strip()!r} in {path}")
             limits[layer] = float(words[2])
     return limits
+
+
+def cut_layers(path):
+    found = set()
+    layer = None
+    for line in open(need(path, "technology LEF")):
+        words = line.split("#")[0].split()
+        if words[:1] == ["LAYER"] and len(words) == 2:
+            layer = words[1]
+        elif words[:2] == ["TYPE", "CUT"] and layer is not None:
+            found.add(layer)
+    return found

@@ -21,7 +21,7 @@ CUT_LAYERS = {"Metal1-Metal2": "Via1", "Metal2-Metal3": "Via2", "Metal3-Metal4":
 CURRENT_COLUMNS = ["Node0 Layer", "Node0 X location", "Node0 Y location",
                    "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
 VOLTAGE_COLUMNS = ["Layer", "X location", "Y location", "Voltage"]
-SHAPE_COLUMNS = ["net", "kind", "layer", "cuts", "x0", "y0", "x1", "y1"]
+SHAPE_COLUMNS = ["net", "kind", "layer", "cuts", "cut_area", "x0", "y0", "x1", "y1"]
 TEXT_COLUMNS = {"Node0 Layer", "Node1 Layer", "Layer", "net", "kind", "layer"}
 NOT_JUDGED = "SRAM pins"
 
@@ -138,7 +138,7 @@ class Shapes:
         self.rings = {}
         self.pad_cells, units = pad_cells(pads_path)
         self.pads = {}
-        for net, kind, layer, cuts, *box in table(path, SHAPE_COLUMNS, "\t"):
+        for net, kind, layer, cuts, area, *box in table(path, SHAPE_COLUMNS, "\t"):
             if kind == "CORE":
                 self.core = box
                 continue
@@ -148,13 +148,13 @@ class Shapes:
                 ring = self.rings.get(net, box)
                 self.rings[net] = [min(ring[0], box[0]), min(ring[1], box[1]),
                                    max(ring[2], box[2]), max(ring[3], box[3])]
-            self.add(net, layer, (kind, int(cuts), tuple(box)))
+            self.add(net, layer, (kind, int(cuts), tuple(box), area))
         if self.core is None:
             raise CheckError(f"{path} has no core area")
         for net in self.nets:
             self.pads[net] = []
             for layer, box in sources(folder, net, units):
-                self.add(net, layer, ("SOURCE", 0, box))
+                self.add(net, layer, ("SOURCE", 0, box, 0.0))
                 self.pads[net].append(self.pad(net, box))
             if len(self.pads[net]) != PADS_PER_NET:
                 raise CheckError(f"{net} is fed at {len(self.pads[net])} pads, not {PADS_PER_NET}")
@@ -212,7 +212,8 @@ class Shapes:
 
 
 # A wire segment is judged on the narrowest shape under its middle. PSM splits a via array into several
-# resistors between the same two shapes, so their currents are summed over the array and judged on its cuts.
+# resistors between the same two shapes, so their currents are summed over the array. The LEF gives a cut
+# layer's limit per um2, so an array is judged on the area of its cuts as the via definition draws them.
 def currents(net, path, shapes, limits, unmatched, delivered):
     items = {}
     arrays = {}
@@ -253,10 +254,12 @@ def currents(net, path, shapes, limits, unmatched, delivered):
                 unmatched.append((pair, milliamperes))
                 continue
             arrays[(pair, found[0])] = arrays.get((pair, found[0]), 0.0) + milliamperes
-    for (pair, (_, cuts, box)), milliamperes in arrays.items():
-        limit = cuts * limits[CUT_LAYERS[pair]]
-        items[(pair, box)] = (milliamperes / limit, net, CUT_LAYERS[pair], pair, f"{cuts} cuts", milliamperes, limit,
-                              box[0], box[1])
+    for (pair, (_, cuts, box, area)), milliamperes in arrays.items():
+        if cuts < 1 or area <= 0.0:
+            raise CheckError(f"{net} {pair} via at ({box[0]:.2f}, {box[1]:.2f}) has {cuts} cuts of {area} um2")
+        limit = area * limits[CUT_LAYERS[pair]]
+        items[(pair, box)] = (milliamperes / limit, net, CUT_LAYERS[pair], pair, f"{cuts} x {area / cuts:.4f} um2",
+                              milliamperes, limit, box[0], box[1])
     return list(items.values()), count
 
 
@@ -285,6 +288,9 @@ def check():
                for name in layer.split("-") if name not in limits]
     if missing:
         raise CheckError(f"no DC limit in the LEF for {sorted(set(missing))}")
+    cut_names = common.cut_layers(arguments.lef)
+    if not cut_names.issuperset(CUT_LAYERS.values()):
+        raise CheckError(f"the LEF does not declare {sorted(CUT_LAYERS.values())} as cut layers")
     shape_file = os.path.join(work, "supply_shapes.tsv")
     pads_file = os.path.join(work, "supply_pads.tsv")
     os.environ.update(CHECK_DB=common.need(arguments.db, "final layout"), CHECK_SHAPES=shape_file, CHECK_PADS=pads_file)
@@ -316,14 +322,18 @@ def check():
     # CURRENT DENSITY BY CLASS
     print(f"current density at {arguments.scale} times the workload, against {DENSITY_LIMIT:.0%} of the DC limit, "
           f"worst first")
-    print(f"{'class':<26} {'net':<4} {'items':>6} {'over':>5} {'size':>9} {'mA':>8} {'limit mA':>9} {'use':>6}  worst at")
+    print("DC limits of the LEF in mA per um of width: "
+          + ", ".join(f"{layer} {limits[layer]:g}" for layer in limits if layer not in cut_names))
+    print("and in mA per um2 of cut area, an array's limit being that times the area of its cuts: "
+          + ", ".join(f"{layer} {limits[layer]:g}" for layer in limits if layer in cut_names))
+    print(f"{'class':<26} {'net':<4} {'items':>6} {'over':>5} {'size':>17} {'mA':>8} {'limit mA':>9} {'use':>6}  worst at")
     groups = {}
     for item in items:
         groups.setdefault((item[2], item[1]), []).append(item)
     for (group, net), members in sorted(groups.items(), key=lambda entry: -entry[1][0][0]):
         ratio, _, _, layer, size, milliamperes, limit, x, y = members[0]
         over = "-" if group == NOT_JUDGED else sum(1 for member in members if member[0] > DENSITY_LIMIT)
-        print(f"{group:<26} {net:<4} {len(members):>6} {over:>5} {size:>9} {milliamperes:>8.3f} {limit:>9.3f} "
+        print(f"{group:<26} {net:<4} {len(members):>6} {over:>5} {size:>17} {milliamperes:>8.3f} {limit:>9.3f} "
               f"{ratio:>6.1%}  {layer} ({x:.1f}, {y:.1f})")
     print(f"{NOT_JUDGED} are the macros' own metal, shown and left to the macro's maker")
 
@@ -354,9 +364,9 @@ def check():
     over = [item for item in judged if item[0] > DENSITY_LIMIT]
     listing = os.path.join(work, "current_density.txt")
     with open(listing, "w") as handle:
-        handle.write(f"{'use':>6} {'net':<4} {'class':<26} {'layer':<20} {'size':>9} {'mA':>8} {'limit mA':>9}  at\n")
+        handle.write(f"{'use':>6} {'net':<4} {'class':<26} {'layer':<20} {'size':>17} {'mA':>8} {'limit mA':>9}  at\n")
         for item in judged:
-            handle.write("{0:>6.1%} {1:<4} {2:<26} {3:<20} {4:>9} {5:>8.3f} {6:>9.3f}  ({7:.2f}, {8:.2f})\n".format(*item))
+            handle.write("{0:>6.1%} {1:<4} {2:<26} {3:<20} {4:>17} {5:>8.3f} {6:>9.3f}  ({7:.2f}, {8:.2f})\n".format(*item))
     print(f"{len(judged)} shapes and via arrays judged, worst first in {os.path.relpath(listing, common.ROOT)}")
     failures = [f"{len(over)} shapes over 60% of their DC limit, worst {over[0][2]} {over[0][1]} at {over[0][0]:.0%}"] \
         if over else []

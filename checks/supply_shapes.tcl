@@ -4,8 +4,8 @@ set out [open $::env(CHECK_SHAPES) w]
 proc microns {box} {
     return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { ord::dbu_to_microns $value }]
 }
-puts $out [join {net kind layer cuts x0 y0 x1 y1} \t]
-puts $out [join [list - CORE - 0 {*}[microns [$block getCoreArea]]] \t]
+puts $out [join {net kind layer cuts cut_area x0 y0 x1 y1} \t]
+puts $out [join [list - CORE - 0 0 {*}[microns [$block getCoreArea]]] \t]
 
 # GRID SHAPES
 foreach net [$block getNets] {
@@ -14,17 +14,21 @@ foreach net [$block getNets] {
         foreach box [$swire getWires] {
             if {![$box isVia]} {
                 set layer [[$box getTechLayer] getName]
-                puts $out [join [list [$net getName] [$box getWireShapeType] $layer 0 {*}[microns $box]] \t]
+                puts $out [join [list [$net getName] [$box getWireShapeType] $layer 0 0 {*}[microns $box]] \t]
                 continue
             }
             set via [$box getBlockVia]
             if {$via eq "NULL"} { set via [$box getTechVia] }
             set cuts 0
+            set area 0.0
             foreach part [$via getBoxes] {
-                if {[[$part getTechLayer] getType] eq "CUT"} { incr cuts }
+                if {[[$part getTechLayer] getType] eq "CUT"} {
+                    incr cuts
+                    set area [expr {$area + [ord::dbu_to_microns [$part getDX]] * [ord::dbu_to_microns [$part getDY]]}]
+                }
             }
             set layers "[[$via getBottomLayer] getName]-[[$via getTopLayer] getName]"
-            puts $out [join [list [$net getName] VIA $layers $cuts {*}[microns $box]] \t]
+            puts $out [join [list [$net getName] VIA $layers $cuts [format %.6f $area] {*}[microns $box]] \t]
         }
     }
 }
@@ -39,7 +43,7 @@ foreach inst [$block getInsts] {
         foreach geometry [$iterm getGeometries] {
             lassign $geometry layer rect
             set kind [expr {$type eq "BLOCK" ? "MACROPIN" : "PADPIN"}]
-            puts $out [join [list [$net getName] $kind [$layer getName] 0 {*}[microns $rect]] \t]
+            puts $out [join [list [$net getName] $kind [$layer getName] 0 0 {*}[microns $rect]] \t]
         }
     }
 }
