@@ -1025,18 +1025,31 @@ DC limits
 
 Every strap, via, ring segment and pad connection carries under 60% of its technology LEF DC limit at
 1.25 times the peak. We read the cut-layer values as mA per um2 of cut area, which is the stricter
-reading.
+reading. The limit of a via array is then the number of its cuts times the area of one cut times the
+LEF value, and a metal shape's limit is its width times the LEF value.
 
-=========  ================  =============  ======================================
-Layer      LEF limit         60%            Capacity
-=========  ================  =============  ======================================
-Metal5     2 mA/um           1.2 mA/um      3.0 mA for a 2.5 um strap
-Via4       0.4 mA/um2        0.24 mA/um2    8.7 uA for a 0.19 um cut
-TopVia1    1.4 mA/um2        0.84 mA/um2    0.148 mA for a 0.42 um cut
-TopMetal1  15 mA/um          9 mA/um        54 mA for a 6 um strap, 45 mA for the 5 um ring
-TopVia2    10 mA/um2         6 mA/um2       4.86 mA for a 0.9 um cut
-TopMetal2  16 mA/um          9.6 mA/um      57.6 mA for a 6 um strap, 48 mA for the 5 um ring
-=========  ================  =============  ======================================
+============  ================  =============  ==========================================================
+Layer         LEF limit         60%            Capacity
+============  ================  =============  ==========================================================
+Via1 to Via3  0.4 mA/um2        0.24 mA/um2    0.121 mA for the 14 cuts of a rail's via stack
+Metal5        2 mA/um           1.2 mA/um      6.0 mA for a 5 um SRAM strap
+Via4          0.4 mA/um2        0.24 mA/um2    8.7 uA for a 0.19 um cut, 0.78 mA for 90 cuts over an SRAM pin
+TopVia1       1.4 mA/um2        0.84 mA/um2    0.148 mA for a 0.42 um cut, 4.4 mA for 30 cuts over an SRAM
+TopMetal1     15 mA/um          9 mA/um        54 mA for a 6 um strap, 45 mA for the 5 um ring
+TopVia2       10 mA/um2         6 mA/um2       4.86 mA for a 0.9 um cut
+TopMetal2     16 mA/um          9.6 mA/um      57.6 mA for a 6 um strap, 48 mA for the 5 um ring
+============  ================  =============  ==========================================================
+
+The electromigration check of the routed design reads the limits in the same way. It takes each via
+array's cut area from the via definition that the layout uses and prints the reading with its table.
+
+The via arrays over the SRAMs set the width of the SRAM straps. Run s24, with 2.5 um straps and 45
+cuts on a 4.42 um pin, carried up to 0.607 mA (VSS) and 0.529 mA (VDD) at 1.25 times the workload in
+one Via4 array next to a TopMetal1 strap, 93% and 81% of its limit. A 5 um strap puts 90 cuts on a
+4.42 um pin and 60 on a 2.81 um pin, twice the cuts of a 2.5 um strap. A macro's current spreads over
+the same arrays, so we expect about 47% and 41% on those arrays and about 17% on the TopVia1 arrays
+over the SRAMs (30 cuts). The rail via stacks (14 cuts, 0.107 mA, 53%) and TopVia2 (16%) do not
+depend on the SRAM straps. The IR analysis of the routed layout is the measurement.
 
 Grid
 ~~~~
@@ -1058,12 +1071,13 @@ Grid
   (VSS). A further VDD strap at the west core edge moved the worst rail by 0.2 points and the VDD
   drop by 0.02 points, so it was not added. The rebuilt layout (run s08) gave 23.1% on the worst rail
   and drops of 0.984% and 0.755%.
-- Over each SRAM the grid drops to Metal5 straps, 2.5 um wide, one per net every 50 um, that cross
-  the macro's Metal4 supply pins. VDD only reaches the 47 um band next to the pin edge, so the first
-  VDD strap lies in that band. Each macro is allowed both ports active in every cycle at 47.6 pJ an
-  access, 1.25 x 2 x 47.6 pJ x 116.64 MHz / 1.2 V = 11.6 mA, more than the workload's 9.5 mA. Four
-  VDD straps carry 4 x 3.0 = 12 mA.
-- The Metal5 straps take 2 x 2.5 / 50 = 10% of the Metal5 area over a macro. The rest is left for the
+- Over each SRAM the grid drops to Metal5 straps, 5 um wide, one per net every 50 um, that cross
+  the macro's Metal4 supply pins. VDD only reaches the band next to the pin edge (47 um on the
+  two-port macro, 38.8 um on the single-port one), so the first VDD strap lies wholly in that band.
+  Each macro is allowed both ports active in every cycle at 47.6 pJ an access,
+  1.25 x 2 x 47.6 pJ x 116.64 MHz / 1.2 V = 11.6 mA, more than the workload's 9.5 mA. Three or four
+  VDD straps cross a macro and carry at least 3 x 6.0 = 18 mA.
+- The Metal5 straps take 2 x 5 / 50 = 20% of the Metal5 area over a macro. The rest is left for the
   receive bus and the other signals that cross the stacks.
 - The Metal5 straps connect to the TopMetal1 straps above them. The electromigration check of the
   routed design measures every via against its limit.

@@ -58,14 +58,18 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 # SRAM STRAPS
 # Metal5 straps cross the SRAMs' Metal4 supply pins. Each macro is allowed both ports active in every cycle
 # (47.6 pJ an access at 116.64 MHz and 1.2 V), and its current is shared by the VDD straps over it.
-# VDD! only reaches the 47 um next to the pin edge, so the first VDD strap lies in that band.
+# VDD! only reaches the band next to the pin edge (47 um, 38.8 um on the single-port macro), so the first VDD
+# strap lies in that band, whole.
 set sram_current [expr {1.25 * 2 * 47.6e-12 * 116.64e6 / 1.2 * 1e3}]
 set sram_pitch 50.0
 set sram_straps 4
-set sram_strap_width [expr {max(2.0, ceil(2 * $sram_current / $sram_straps / $limit(Metal5)) / 2.0)}]
+# The Via4 arrays set the width, not the Metal5. Next to a TopMetal1 strap one array carries up to 0.61 mA at
+# 1.25 times the peak, against 0.4 mA per um2 of its cut area. A 5 um strap lands 10 rows of cuts on each pin
+# that it crosses (90 on a 4.42 um pin, 0.78 mA at 60%).
+set sram_strap_width [expr {max(5.0, ceil(2 * $sram_current / $sram_straps / $limit(Metal5)) / 2.0)}]
 set sram_spacing [expr {$sram_pitch / 2 - $sram_strap_width}]
 puts [format "PDN SRAM straps %.1f um, %.1f mA a macro" $sram_strap_width $sram_current]
-foreach orientation {R0 MX} offset {20.0 50.0} {
+foreach orientation {R0 MX} offset {10.0 60.0} {
     define_pdn_grid -macro -name sram_$orientation -voltage_domains CORE -orient $orientation \
         -cells $sram_masters -halo 2.0 -grid_over_boundary
     add_pdn_stripe -grid sram_$orientation -layer Metal5 -width $sram_strap_width -pitch $sram_pitch \
