@@ -189,7 +189,7 @@ Each evaluation classifies the pointer word against the active pointer:
    * - new_point
      - normal NDF, correct SS, value in range and different from the active pointer
    * - inv_point
-     - anything else
+     - anything else, and also a new_point that is not the third with the same value
 
 Transitions:
 

@@ -117,7 +117,10 @@ module tpp_ptrint_pointer (
   assign norm_point     = valid_pointer & in_norm & (value == active);
   assign ndf_point      = ndf_enabled & ss_correct & in_range;
   assign new_point      = valid_pointer & ~norm_point & ~increment & ~decrement;
-  assign invalid_point  = ~ais_indication & ~ndf_point & ~valid_pointer & ~increment & ~decrement;
+
+  // G.783 counts a new_point as an inv_point too, unless it is the third equal one.
+  assign invalid_point  = (~ais_indication & ~ndf_point & ~valid_pointer & ~increment & ~decrement)
+                        | (new_point & ~new_reached);
 
   // COUNTERS
   // New-pointer count 3 marks that the event count holds NDF_enable events, not invalid pointers.
