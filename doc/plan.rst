@@ -645,6 +645,8 @@ Leaving the hunt:
   During this acquisition any break in the H4 sequence restarts the check.
 - On leaving, the 2-bit receive epoch of the VC's group or groups increments. A tributary whose
   stored epoch in ``poh`` differs restarts at its next V5 or J1 through the start path.
+- The receive epochs are held at 0 while the initialization sweep runs, because the sweep writes
+  epoch 0 into ``poh``. A pointer preload after BIST therefore restarts at the first hunt exit.
 - From the start of the hunt until that start, the tributaries of the VC are sent as TU-AIS
   (section Start path).
 

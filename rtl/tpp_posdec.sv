@@ -627,6 +627,9 @@ module tpp_posdec (
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         epoch[s] <= '0;
+      end else if (!init_done) begin
+        // The sweep writes epoch 0 into every poh word, so the group epochs start again with it.
+        epoch[s] <= '0;
       end else if (active && vc_exit && !force_lane && vc_groups[s]) begin
         epoch[s] <= epoch[s] + 2'd1;
       end
