@@ -615,7 +615,8 @@ Bring-up over SPI
    time.
 
 To change the mapping later, write ``RUN`` = 0, change the mode registers and write ``RUN`` = 1 again.
-Every tributary then reacquires.
+Every tributary then restarts after the hunt. A tributary whose type has changed starts in LOP and is
+acquired from its pointers, while one that keeps its type resumes with the pointer it had.
 
 
 Sensor and process monitor

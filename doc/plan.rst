@@ -167,6 +167,13 @@ Each tributary runs the pointer interpreter of ITU-T G.783, Annex A, once a mult
 is evaluated once a frame at H2. The states are NORM, AIS and LOP. The initial state after the sweep
 is LOP, because the zero word means LOP.
 
+A tributary whose type changes also starts in LOP. The type is taken per group and TUG-2 from the
+mode copies of position decode (TU-3, TU-12 or TU-11), and an address that leaves or joins the mapping
+counts as a change. When a copy changes, ``tpp_ptrint`` marks the addresses concerned, and the next
+receive byte of each takes the zero word in place of its stored ``ptr`` word. A raw write of the
+``ptr`` word clears the mark, so a preload written after the mode registers is kept. A tributary that
+keeps its type keeps its pointer state.
+
 Each evaluation classifies the pointer word against the active pointer:
 
 .. list-table::
@@ -630,8 +637,9 @@ A VC alone enters the hunt on these events:
   single bad H4 is ignored and the phase keeps counting.
 - A change of ``AU3[au]`` puts that AU's groups into the hunt at once, and they wait for the next
   C1/J0 without a global break.
-- ``TU3`` and ``TU11`` are copied per group at every accepted J1 of the VC. If the copy changes the
-  VC's structure, the VC hunts from that J1. It stays aligned and leaves by the rule below.
+- ``TU3`` and ``TU11`` are copied per group at every accepted J1 of the VC, and in every cycle while
+  the VC waits for J1. If the copy at a J1 changes the VC's structure, the VC hunts from that J1. It
+  stays aligned and leaves by the rule below.
 
 A word with a parity error is still used for its data but is not trusted for its C1/J0, J1 or H4 marks.
 The counters carry on as if those marks were where expected.

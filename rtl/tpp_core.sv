@@ -78,6 +78,7 @@ module tpp_core #(
   logic [9:0]  dec_pos;
   logic [7:0]  dec_data;
   logic [1:0]  dec_epoch;
+  logic [83:0] type_change;
   logic        rx_free;
   logic [11:0] hunt;
 
@@ -302,7 +303,8 @@ module tpp_core #(
     .dec_epoch    (dec_epoch),
     .rx_free      (rx_free),
     .hunt         (hunt),
-    .rx_break     ()
+    .rx_break     (),
+    .type_change  (type_change)
   );
 
   // POINTER INTERPRETER
@@ -321,6 +323,9 @@ module tpp_core #(
     .dec_data      (dec_data),
     .dec_epoch     (dec_epoch),
     .rx_free       (rx_free),
+    .type_change   (type_change),
+    .ptr_loaded    (raw_port_b_q[MEM_PTR]),
+    .ptr_loaded_addr (raw_addr_q),
     .scan_ptr_en   (scan_ptr_en),
     .scan_ptr_addr (scan_ptr_addr),
     .ptr_a_en      (ptrint_ptr_a_en),

@@ -22,7 +22,8 @@ module tpp_posdec (
   output logic [1:0]  dec_epoch,
   output logic        rx_free,
   output logic [11:0] hunt,
-  output logic        rx_break
+  output logic        rx_break,
+  output logic [83:0] type_change           // per group and TUG-2, the tributary type changed
 );
 
   localparam int FRAME_WORDS = 4860;
@@ -114,8 +115,11 @@ module tpp_posdec (
   logic [11:0] tu3_shadow;
   logic [6:0]  tu11_shadow [12];
   logic [11:0] group_changed;
+  logic [11:0] shadow_load;
   logic [3:0]  carries_tug2_live;
   logic [3:0]  carries_tug2_shadow;
+  logic [1:0]  type_now [84];
+  logic [1:0]  type_next [84];
 
   logic [2:0]  vc_state [12];
   logic        vc_h4_miss [12];
@@ -357,7 +361,12 @@ module tpp_posdec (
     end
   end
 
+  // A VC waiting for J1 decodes nothing, so its copies follow the registers at once. Mode
+  // writes with RUN = 0 then reach the copies before a pointer preload over MEM.
   for (genvar g = 0; g < 12; g++) begin : g_mode
+    assign shadow_load[g] = (active && load_shadow && vc_groups[g])
+                          || (au3_shadow[g / 3] ? vc_state[g] : vc_state[g - g % 3]) == STATE_WAIT_J1;
+
     assign group_changed[g] = (!au3_shadow[g / 3] && tu3[g] != tu3_shadow[g])
                             || ((au3_shadow[g / 3] || !tu3[g]) && tu11[7 * g +: 7] != tu11_shadow[g]);
 
@@ -365,9 +374,33 @@ module tpp_posdec (
       if (!rst_n) begin
         tu3_shadow[g] <= 1'b0;
         tu11_shadow[g] <= '0;
-      end else if (active && load_shadow && vc_groups[g]) begin
+      end else if (shadow_load[g]) begin
         tu3_shadow[g] <= tu3[g];
         tu11_shadow[g] <= tu11[7 * g +: 7];
+      end
+    end
+  end
+
+  // TRIBUTARY TYPES
+  // Type per group and TUG-2 as the decode sees it (0 TU-12, 1 TU-11, 2 TU-3) and as it will
+  // after this edge. A TU-3 group has no TUG-2, so each of its TUG-2 counts as type TU-3.
+  for (genvar g = 0; g < 12; g++) begin : g_types
+    logic tu3_next;
+    logic [6:0] tu11_next;
+    assign tu3_next = shadow_load[g] ? tu3[g] : tu3_shadow[g];
+    assign tu11_next = shadow_load[g] ? tu11[7 * g +: 7] : tu11_shadow[g];
+    for (genvar k = 0; k < 7; k++) begin : g_tug2
+      assign type_now[7 * g + k] = (!au3_shadow[g / 3] && tu3_shadow[g]) ? 2'd2 : {1'b0, tu11_shadow[g][k]};
+      assign type_next[7 * g + k] = (!au3[g / 3] && tu3_next) ? 2'd2 : {1'b0, tu11_next[k]};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      type_change <= '0;
+    end else begin
+      for (int i = 0; i < 84; i++) begin
+        type_change[i] <= type_next[i] != type_now[i];
       end
     end
   end

@@ -15,6 +15,9 @@ module tpp_ptrint (
   input  logic [7:0]  dec_data,
   input  logic [1:0]  dec_epoch,
   input  logic        rx_free,
+  input  logic [83:0] type_change,
+  input  logic        ptr_loaded,            // raw write of a ptr word over MEM
+  input  logic [8:0]  ptr_loaded_addr,
 
   input  logic        scan_ptr_en,
   input  logic [8:0]  scan_ptr_addr,
@@ -113,6 +116,11 @@ module tpp_ptrint (
   logic        r4_all_ones;
   logic        r4_in_range;
   logic        r4_label_mismatch;
+
+  // TYPE CHANGES
+  logic [383:0] retyped;                    // per address, ptr is stale until its next byte
+  logic         r4_retyped;
+  logic [31:0]  ptr_word;
 
   // PTR AND POH FIELDS
   logic [9:0]  active;
@@ -279,18 +287,45 @@ module tpp_ptrint (
     r4_all_ones       <= (r3_data == 8'hFF);
     r4_in_range       <= (r3_data <= r3_low_limit);
     r4_label_mismatch <= (r3_data[3:1] != label);
+    r4_retyped        <= retyped[r3_addr];
   end
 
+  // TYPE CHANGES
+  // A tributary whose type changed takes the zero word (LOP) at its next byte. The mark is
+  // looked up in R3, so a byte of the old type already in R3 or R4 neither takes nor clears it.
+  // A preload written after the mode change is kept.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      retyped <= '0;
+    end else begin
+      if (r4_valid && r4_retyped) begin
+        retyped[r4_addr] <= 1'b0;
+      end
+      if (ptr_loaded) begin
+        retyped[ptr_loaded_addr] <= 1'b0;
+      end
+      for (int g = 0; g < 12; g++) begin
+        for (int k = 0; k < 7; k++) begin
+          if (type_change[7 * g + k]) begin
+            retyped[32 * g + 4 * k +: 4] <= 4'b1111;
+          end
+        end
+      end
+    end
+  end
+
+  assign ptr_word = r4_retyped ? 32'd0 : ptr_a_rdata;
+
   // WORD FIELDS
-  assign active            = ptr_a_rdata[9:0];
-  assign state             = ptr_a_rdata[11:10];
-  assign event_count       = ptr_a_rdata[14:12];
-  assign new_count         = ptr_a_rdata[16:15];
-  assign ais_count         = ptr_a_rdata[18:17];
-  assign guard             = ptr_a_rdata[19];
-  assign stored_v1         = ptr_a_rdata[27:20];
-  assign justification     = ptr_a_rdata[29:28];
-  assign accumulator       = ptr_a_rdata[31:30];
+  assign active            = ptr_word[9:0];
+  assign state             = ptr_word[11:10];
+  assign event_count       = ptr_word[14:12];
+  assign new_count         = ptr_word[16:15];
+  assign ais_count         = ptr_word[18:17];
+  assign guard             = ptr_word[19];
+  assign stored_v1         = ptr_word[27:20];
+  assign justification     = ptr_word[29:28];
+  assign accumulator       = ptr_word[31:30];
 
   assign candidate         = poh_a_rdata[9:0];
   assign rdi_count         = poh_a_rdata[12:10];
@@ -423,7 +458,7 @@ module tpp_ptrint (
   end
 
   always_comb begin
-    ptr_next        = ptr_a_rdata;
+    ptr_next        = ptr_word;
     ptr_next[9:0]   = active_after;
     ptr_next[11:10] = state_after;
     ptr_next[31:30] = accumulator_after;
