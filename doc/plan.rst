@@ -167,6 +167,13 @@ Each tributary runs the pointer interpreter of ITU-T G.783, Annex A, once a mult
 is evaluated once a frame at H2. The states are NORM, AIS and LOP. The initial state after the sweep
 is LOP, because the zero word means LOP.
 
+A tributary whose type changes also starts in LOP. The type is taken per group and TUG-2 from the
+mode copies of position decode (TU-3, TU-12 or TU-11), and an address that leaves or joins the mapping
+counts as a change. When a copy changes, ``tpp_ptrint`` marks the addresses concerned, and the next
+receive byte of each takes the zero word in place of its stored ``ptr`` word. A raw write of the
+``ptr`` word clears the mark, so a preload written after the mode registers is kept. A tributary that
+keeps its type keeps its pointer state.
+
 Each evaluation classifies the pointer word against the active pointer:
 
 .. list-table::
@@ -189,7 +196,7 @@ Each evaluation classifies the pointer word against the active pointer:
    * - new_point
      - normal NDF, correct SS, value in range and different from the active pointer
    * - inv_point
-     - anything else
+     - anything else, and also a new_point that is not the third with the same value
 
 Transitions:
 
@@ -634,8 +641,9 @@ A VC alone enters the hunt on these events:
   single bad H4 is ignored and the phase keeps counting.
 - A change of ``AU3[au]`` puts that AU's groups into the hunt at once, and they wait for the next
   C1/J0 without a global break.
-- ``TU3`` and ``TU11`` are copied per group at every accepted J1 of the VC. If the copy changes the
-  VC's structure, the VC hunts from that J1, and an H4 acquisition under way starts again. It stays aligned and leaves by the rule below.
+- ``TU3`` and ``TU11`` are copied per group at every accepted J1 of the VC, and in every cycle while
+  the VC waits for J1. If the copy at a J1 changes the VC's structure, the VC hunts from that J1, and
+  an H4 acquisition under way starts again. It stays aligned and leaves by the rule below.
 
 A word with a parity error is still used for its data but is not trusted for its C1/J0, J1 or H4 marks.
 The counters carry on as if those marks were where expected.
@@ -649,6 +657,8 @@ Leaving the hunt:
   During this acquisition any break in the H4 sequence restarts the check.
 - On leaving, the 2-bit receive epoch of the VC's group or groups increments. A tributary whose
   stored epoch in ``poh`` differs restarts at its next V5 or J1 through the start path.
+- The receive epochs are held at 0 while the initialization sweep runs, because the sweep writes
+  epoch 0 into ``poh``. A pointer preload after BIST therefore restarts at the first hunt exit.
 - From the start of the hunt until that start, the tributaries of the VC are sent as TU-AIS
   (section Start path).
 
