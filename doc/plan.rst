@@ -319,9 +319,16 @@ old ring within one sweep of the restart. A TU-3 ring can be offered again befor
 TU-3 restart also steps its group's break epoch, which stops the read side at once.
 
 The break epoch is a 2-bit count per group of the rising edges of its hunt bit and of its TU-3
-restarts. A restart caused by a hunt reaches the read side through it. A started tributary whose
-stored break epoch differs goes idle and is sent as TU-AIS. A start request carries the break epoch
-of the time it was offered and is dropped if that epoch is stale.
+restarts. A group is also held while it hunts and while the transmit frame and the receive side
+disagree on whether it carries a TU-3, because a change of ``TU3`` reaches the transmit frame at once
+and the receive side only at the next J1. A started tributary goes idle and is sent as TU-AIS when
+its stored break epoch differs or its group is held. A start request carries the break epoch at the
+decode (R2) of the byte that completed its 16 bytes, and it is dropped if that epoch is stale or the
+group is held.
+
+The hold is needed because an address outside the mapping is never read. Its stored epoch can come
+round to the group's again after a multiple of four steps, and only the hold keeps its old ring from
+going out when the address returns.
 
 Justification scanner
 ~~~~~~~~~~~~~~~~~~~~~
@@ -646,7 +653,8 @@ Leaving the hunt:
 - On leaving, the 2-bit receive epoch of the VC's group or groups increments. A tributary whose
   stored epoch in ``poh`` differs restarts at its next V5 or J1 through the start path.
 - From the start of the hunt until that start, the tributaries of the VC are sent as TU-AIS
-  (section Start path).
+  (section Start path). The elastic store holds the group for the whole hunt, so no start request
+  is taken before the hunt ends.
 
 ``rx_break`` is a 1-cycle pulse in the first cycle in which ``hunt`` shows newly set bits. The
 elastic store does not use it and works from the edges of ``hunt``.

@@ -74,6 +74,12 @@ module tpp_estore (
   logic [11:0] hunt_q;
   logic [11:0] tu3_restart;
   logic [23:0] break_epoch;
+  logic [11:0] tx_tu3;                  // group sent as a TU-3
+  logic [11:0] rx_tu3;                  // group received as a TU-3
+  logic [11:0] break_hold;
+  logic [1:0]  dec_break;
+  logic [1:0]  r3_break;
+  logic [1:0]  r4_break;
 
   // WRITE SIDE
   logic        byte_valid;
@@ -134,13 +140,42 @@ module tpp_estore (
     end
   end
 
-  always_comb begin
-    offer_break = 2'd0;
-    for (int group = 0; group < 12; group++) begin
-      if (offer_addr[8:5] == group[3:0]) begin
-        offer_break = break_epoch[2*group +: 2];
+  // A group is held while it hunts and while its transmit and receive mappings disagree on a TU-3.
+  // A held group sends every tributary as TU-AIS and drops its start requests. The level is needed
+  // because an address outside the mapping is never read, so its stored epoch can come round again.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_tu3 <= 12'd0;
+      rx_tu3 <= 12'd0;
+    end else begin
+      for (int group = 0; group < 12; group++) begin
+        if (txr_valid & (txr_addr[8:5] == group[3:0])) begin
+          tx_tu3[group] <= (txr_tu_type == TYPE_TU3);
+        end
+        if (byte_valid & (vc_addr[8:5] == group[3:0])) begin
+          rx_tu3[group] <= (vc_tu_type == TYPE_TU3);
+        end
       end
     end
+  end
+
+  assign break_hold = hunt | (tx_tu3 ^ rx_tu3);
+
+  // An offer carries the epoch of its byte's decode in R2. The epoch can step while the byte is in
+  // R3 to R5, and that byte still belongs to the ring from before the break.
+  always_comb begin
+    dec_break = 2'd0;
+    for (int group = 0; group < 12; group++) begin
+      if (dec_addr[8:5] == group[3:0]) begin
+        dec_break = break_epoch[2*group +: 2];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    r3_break    <= dec_break;
+    r4_break    <= r3_break;
+    offer_break <= r4_break;
   end
 
   // WRITE SIDE
@@ -240,6 +275,7 @@ module tpp_estore (
     .tx_epoch        (tx_epoch),
     .tx_frame_phase  (tx_frame_phase),
     .break_epoch     (break_epoch),
+    .break_hold      (break_hold),
     .txb_data        (txb_data),
     .rctx_read       (read_rctx_read),
     .rctx_rdata      (rctx_a_rdata[29:0]),

@@ -13,6 +13,7 @@ module tpp_estore_read (
   input  logic [1:0]   tx_epoch,
   input  logic [1:0]   tx_frame_phase,
   input  logic [23:0]  break_epoch,      // two bits per group
+  input  logic [11:0]  break_hold,       // group hunting or remapped
   output logic [7:0]   txb_data,         // T6
 
   // Read context
@@ -67,6 +68,7 @@ module tpp_estore_read (
   logic        t1_stuff;
   logic [9:0]  t1_last;
   logic [1:0]  t1_break;
+  logic        t1_hold;
   logic        t1_justify_allowed;
 
   // T2 STAGE
@@ -79,6 +81,7 @@ module tpp_estore_read (
   logic        t2_stuff;
   logic [9:0]  t2_last;
   logic [1:0]  t2_break;
+  logic        t2_hold;
   logic        t2_justify_allowed;
 
   logic [4:0]  offset;
@@ -190,9 +193,11 @@ module tpp_estore_read (
 
   always_comb begin
     t1_break = 2'd0;
+    t1_hold  = 1'b0;
     for (int group = 0; group < 12; group++) begin
       if (t1_addr[8:5] == group[3:0]) begin
         t1_break = break_epoch[2*group +: 2];
+        t1_hold  = break_hold[group];
       end
     end
   end
@@ -215,6 +220,7 @@ module tpp_estore_read (
     t2_stuff           <= t1_stuff;
     t2_last            <= t1_last;
     t2_break           <= t1_break;
+    t2_hold            <= t1_hold;
     t2_justify_allowed <= t1_justify_allowed;
   end
 
@@ -234,11 +240,11 @@ module tpp_estore_read (
   // T2 DECISION
   assign payload       = (t2_kind == KIND_PAYLOAD);
   assign start_pending = (request_seq != start_ack);
-  assign request_stale = start_pending & (request_break != t2_break);
+  assign request_stale = start_pending & (t2_hold | (request_break != t2_break));
   assign start_now     = start_pending & ~request_stale & payload;
   // An alarm written before the last start belongs to the previous ring and is ignored.
   assign alarm_now     = alarm & (alarm_seq == start_ack);
-  assign break_moved   = (start_break != t2_break);
+  assign break_moved   = t2_hold | (start_break != t2_break);
   assign epoch_moved   = (start_epoch != t2_epoch);
   assign index_step    = (index == t2_last) ? 10'd0 : index + 10'd1;
   assign mode_now      = epoch_moved ? MODE_REALIGN : mode;
