@@ -66,7 +66,8 @@
       "+test=resets",
       "+test=startq",
       "+test=bistret +cnt_fault",
-      "+test=pointer"
+      "+test=pointer",
+      "+test=epoch"
     ]
   },
   "spec": "doc/plan.rst",
