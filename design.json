@@ -65,7 +65,8 @@
       "+test=txfs",
       "+test=resets",
       "+test=startq",
-      "+test=bistret +cnt_fault"
+      "+test=bistret +cnt_fault",
+      "+test=fill"
     ]
   },
   "spec": "doc/plan.rst",

@@ -331,11 +331,19 @@ pipeline leaves it room. It reads the committed write offset from ``wctx`` and t
 in port-A cycles without a receive byte, and the read offset from ``rctx`` in port-A cycle 2 of the
 transmit slot.
 
-- The fill is ``committed words x 4 - read offset`` modulo 32, with a target of 16.
+- The fill is ``committed words x 4 - read offset``, with a target of 16. The read side never passes
+  the committed offset, so the value modulo 32 is exact.
 - Fill >= 20 requests a negative justification for the next multiframe (one extra data byte in V3),
-  fill <= 12 a positive one (stuff at position 35, 26 or 0).
-- A TU-12 or TU-11 justifies at most once a multiframe. A TU-3 justifies only in frames of multiframe
-  phase 0, so at most once in four frames.
+  fill 9 to 12 a positive one (stuff at position 35, 26 or 0).
+- Fill <= 8 reports the ring as low (request 11), which stops a TU-12 or TU-11 (section Read side) and
+  counts as a positive request for a TU-3. It is not reported while a start is pending in ``rctx``,
+  because the read offset then still belongs to the old ring.
+- The read side takes a request at V1. After an NDF or a justification, at least three pointer frames
+  pass without a justification (ITU-T G.707, section 8, pointer generation). The pointer frame is the
+  125 us frame for a TU-3 and the 500 us multiframe for a TU-12 or TU-11. The read side counts the
+  pointer frames since the last NDF or justification in ``rctx[31:30]``, up to three, so the next
+  justification comes in the fourth pointer frame at the earliest.
+- A TU-3 also justifies only in frames of multiframe phase 0.
 - The scanner copies the AIS and LOP state from ``ptr`` into ``rctx`` and sets the same bit while
   ``wctx`` shows a restart or offer pending, so the read side sends TU-AIS within one sweep of the
   change.
@@ -360,14 +368,23 @@ The transmit pointer is not stored. At V1 and V2 it is computed as ``txr_pos - i
 range, where index is the ring index of the next byte in the VC frame (0 at V5 or J1). Justifications
 and starts keep the two consistent.
 
-The read side keeps at least one committed word between its read word and the word being written.
-If a bank read does meet the write of the same word, the read is suppressed and the byte is sent as
-0xFF.
+The read side never reads a word that the write side has not committed. When the ring runs empty
+(the receive line stops, or ``rx_clk`` pauses), the tributary goes to realign and is sent as TU-AIS.
+
+- A TU-3 ring wraps in 5.2 us, faster than a scanner sweep of 8.6 us, so the read side follows the
+  next word to be written of each group's TU-3 itself, from the bank writes. It stops when its read
+  offset reaches that word.
+- A TU-12 reads 2.5 bytes in a sweep and a TU-11 1.9 bytes, so a TU-12 or TU-11 stops on the scanner's
+  low report (fill <= 8) with more than two sweeps of committed bytes left. A low report written
+  before the last start is ignored.
+- As a second guard, a bank read that meets the write of the same word is suppressed and the byte is
+  sent as 0xFF.
 
 A transmit realign (section Transmit frame sync) is handled by the read side alone. A tributary whose
-stored transmit epoch differs from the current one sends TU-AIS but keeps reading its ring. At its
-next ring byte with index 0 (the next V5 or J1) it restarts, and the next V1/V2 pair carries NDF. The
-write side takes no part.
+stored transmit epoch differs from the current one sends TU-AIS but keeps reading its ring while the
+fill is 13 or more. At its next ring byte with index 0 (the next V5 or J1) it restarts, and the next
+V1/V2 pair carries NDF. The write side takes no part. A ring that has run empty restarts the same way
+once the write side has brought the fill back to 13.
 
 
 Transmit framing and overhead
@@ -507,10 +524,10 @@ Bits       Writer               Field
 [22]       read side            start acknowledge
 [23]       start queue          start request sequence
 [25:24]    start queue          break epoch of the request
-[27:26]    scanner              justification request (01 positive, 10 negative)
+[27:26]    scanner              justification request (01 positive, 10 negative, 11 low)
 [28]       scanner              AIS or LOP
 [29]       scanner              start generation that the AIS bit belongs to
-[31:30]    none                 spare
+[31:30]    read side            pointer frames since the last NDF or justification, up to 3
 =========  ===================  ===========================================================
 
 ``cnt`` (written by the drain): [7:0] BIP-2 errors, [15:8] REI, [23:16] increments, [31:24]

@@ -63,7 +63,7 @@ module tpp_estore (
   input  logic [31:0]  ptr_a_rdata
 );
 
-  localparam logic [31:0] MASK_READ  = 32'h007f_ffff;
+  localparam logic [31:0] MASK_READ  = 32'hc07f_ffff;
   localparam logic [31:0] MASK_START = 32'h0380_0000;
   localparam logic [31:0] MASK_SCAN  = 32'h3c00_0000;
   localparam logic [1:0]  TYPE_TU3   = 2'd2;
@@ -107,7 +107,7 @@ module tpp_estore (
   logic        read_rctx_read;
   logic        read_rctx_write;
   logic [8:0]  read_rctx_write_addr;
-  logic [22:0] read_rctx_write_data;
+  logic [24:0] read_rctx_write_data;
 
   assign active = run & init_done;
 
@@ -219,6 +219,7 @@ module tpp_estore (
     .rctx_read       (scan_rctx_read),
     .rctx_read_addr  (scan_rctx_addr),
     .rctx_offset     (rctx_a_rdata[4:0]),
+    .rctx_start      (rctx_a_rdata[23:22]),
     .rctx_write      (scan_rctx_write),
     .rctx_write_addr (scan_rctx_write_addr),
     .rctx_write_data (scan_rctx_write_data)
@@ -242,7 +243,7 @@ module tpp_estore (
     .break_epoch     (break_epoch),
     .txb_data        (txb_data),
     .rctx_read       (read_rctx_read),
-    .rctx_rdata      (rctx_a_rdata[29:0]),
+    .rctx_rdata      (rctx_a_rdata),
     .rctx_write      (read_rctx_write),
     .rctx_write_addr (read_rctx_write_addr),
     .rctx_write_data (read_rctx_write_data),
@@ -262,7 +263,7 @@ module tpp_estore (
   always_comb begin
     rctx_b_en    = 1'b1;
     rctx_b_addr  = read_rctx_write_addr;
-    rctx_b_wdata = {9'd0, read_rctx_write_data};
+    rctx_b_wdata = {read_rctx_write_data[24:23], 7'd0, read_rctx_write_data[22:0]};
     rctx_b_wmask = MASK_READ;
     if (start_write) begin
       rctx_b_addr  = start_addr;

@@ -17,10 +17,10 @@ module tpp_estore_read (
 
   // Read context
   output logic         rctx_read,
-  input  logic [29:0]  rctx_rdata,
+  input  logic [31:0]  rctx_rdata,
   output logic         rctx_write,
   output logic [8:0]   rctx_write_addr,
-  output logic [22:0]  rctx_write_data,
+  output logic [24:0]  rctx_write_data,  // guard in [24:23]
 
   // Store banks
   input  logic [7:0]   bank_write_en,
@@ -47,8 +47,9 @@ module tpp_estore_read (
   localparam logic [2:0] MODE_INC     = 3'd5;
   localparam logic [2:0] MODE_DEC     = 3'd6;
 
-  localparam logic [1:0] REQUEST_POSITIVE = 2'd1;
   localparam logic [1:0] REQUEST_NEGATIVE = 2'd2;
+  localparam logic [1:0] REQUEST_LOW      = 2'd3;
+  localparam logic [1:0] GUARD_DONE       = 2'd3;
 
   localparam logic [2:0] OUT_ONES  = 3'd0;
   localparam logic [2:0] OUT_ZERO  = 3'd1;
@@ -68,6 +69,11 @@ module tpp_estore_read (
   logic [9:0]  t1_last;
   logic [1:0]  t1_break;
   logic        t1_justify_allowed;
+  logic [2:0]  t1_tu3_word;
+
+  // TU-3 COMMITTED WORDS
+  logic [2:0]  tu3_word [12];            // next word to be written, per group
+  logic [2:0]  write_word;
 
   // T2 STAGE
   logic        t2_active;
@@ -80,6 +86,8 @@ module tpp_estore_read (
   logic [9:0]  t2_last;
   logic [1:0]  t2_break;
   logic        t2_justify_allowed;
+  logic        t2_tu3;
+  logic [2:0]  t2_tu3_word;
 
   logic [4:0]  offset;
   logic [9:0]  index;
@@ -92,6 +100,7 @@ module tpp_estore_read (
   logic [1:0]  justify_request;
   logic        alarm;
   logic        alarm_seq;
+  logic [1:0]  guard;
 
   logic        start_pending;
   logic        start_now;
@@ -102,6 +111,11 @@ module tpp_estore_read (
   logic        payload;
   logic [9:0]  index_step;
   logic [2:0]  mode_now;
+  logic [4:0]  tu3_fill;
+  logic        ring_empty;
+  logic        ring_short;
+  logic        justify_positive;
+  logic        justify_negative;
 
   logic [2:0]  mode_next;
   logic [4:0]  offset_next;
@@ -109,6 +123,7 @@ module tpp_estore_read (
   logic [1:0]  epoch_next;
   logic [1:0]  break_next;
   logic        ack_next;
+  logic [1:0]  guard_next;
   logic [2:0]  out_select;
   logic        read_ring;
   logic [4:0]  read_offset;
@@ -116,7 +131,7 @@ module tpp_estore_read (
   // T3 STAGE
   logic        t3_write;
   logic [8:0]  t3_addr;
-  logic [22:0] t3_fields;
+  logic [24:0] t3_fields;
   logic        t3_read;
   logic [7:0]  t3_bank;
   logic [1:0]  t3_byte;
@@ -189,10 +204,37 @@ module tpp_estore_read (
   assign t1_justify_allowed = (t1_type != TYPE_TU3) | (t1_phase == 2'd0);
 
   always_comb begin
-    t1_break = 2'd0;
+    t1_break    = 2'd0;
+    t1_tu3_word = 3'd0;
     for (int group = 0; group < 12; group++) begin
       if (t1_addr[8:5] == group[3:0]) begin
-        t1_break = break_epoch[2*group +: 2];
+        t1_break    = break_epoch[2*group +: 2];
+        t1_tu3_word = tu3_word[group];
+      end
+    end
+  end
+
+  // The scanner sees a TU-3 ring less than once a lap, so the write side's progress on each TU-3 is
+  // followed here from the bank writes. A word counts as committed from the cycle after its write.
+  always_comb begin
+    write_word = 3'd0;
+    for (int bank = 0; bank < 8; bank++) begin
+      if (bank_write_en[bank]) begin
+        write_word = 3'(bank + 1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int group = 0; group < 12; group++) begin
+        tu3_word[group] <= 3'd0;
+      end
+    end else if (|bank_write_en & (bank_write_addr[4:0] == 5'd0)) begin
+      for (int group = 0; group < 12; group++) begin
+        if (bank_write_addr[8:5] == group[3:0]) begin
+          tu3_word[group] <= write_word;
+        end
       end
     end
   end
@@ -216,6 +258,8 @@ module tpp_estore_read (
     t2_last            <= t1_last;
     t2_break           <= t1_break;
     t2_justify_allowed <= t1_justify_allowed;
+    t2_tu3             <= (t1_type == TYPE_TU3);
+    t2_tu3_word        <= t1_tu3_word;
   end
 
   // READ CONTEXT FIELDS
@@ -230,6 +274,7 @@ module tpp_estore_read (
   assign justify_request = rctx_rdata[27:26];
   assign alarm           = rctx_rdata[28];
   assign alarm_seq       = rctx_rdata[29];
+  assign guard           = rctx_rdata[31:30];  // pointer frames since the last NDF or justification
 
   // T2 DECISION
   assign payload       = (t2_kind == KIND_PAYLOAD);
@@ -243,6 +288,17 @@ module tpp_estore_read (
   assign index_step    = (index == t2_last) ? 10'd0 : index + 10'd1;
   assign mode_now      = epoch_moved ? MODE_REALIGN : mode;
 
+  // RING LEVEL
+  // A TU-3 stops at the first word not yet committed. A TU-12 or TU-11 stops on the scanner's low
+  // request, which comes at least three bytes ahead of that word, and ignores one from an older ring.
+  assign tu3_fill   = {t2_tu3_word, 2'b00} - offset;
+  assign ring_empty = t2_tu3 ? (tu3_fill == 5'd0)
+                             : ((justify_request == REQUEST_LOW) & (alarm_seq == start_ack));
+  assign ring_short = t2_tu3 ? (tu3_fill <= 5'd12) : justify_request[0];
+
+  assign justify_positive = justify_request[0];
+  assign justify_negative = (justify_request == REQUEST_NEGATIVE);
+
   always_comb begin
     mode_next   = mode;
     offset_next = offset;
@@ -250,6 +306,7 @@ module tpp_estore_read (
     epoch_next  = start_epoch;
     break_next  = start_break;
     ack_next    = request_stale ? request_seq : start_ack;
+    guard_next  = guard;
     out_select  = OUT_ONES;
     read_ring   = 1'b0;
     read_offset = offset;
@@ -261,16 +318,19 @@ module tpp_estore_read (
       epoch_next  = t2_epoch;
       break_next  = t2_break;
       ack_next    = request_seq;
+      guard_next  = 2'd0;
       out_select  = OUT_DATA;
       read_ring   = 1'b1;
       read_offset = 5'd0;
     end else if ((mode == MODE_IDLE) | alarm_now | break_moved) begin
       mode_next = MODE_IDLE;
-    end else if (mode_now == MODE_REALIGN) begin
-      // Realign: keep reading the ring under TU-AIS and restart at the next V5 or J1.
+    end else if ((mode_now == MODE_REALIGN) | ring_empty) begin
+      // Realign: read the ring under TU-AIS while it holds more than 12 bytes, and restart at the next
+      // V5 or J1. A ring that has run empty waits here for the write side.
       epoch_next = t2_epoch;
       mode_next  = MODE_REALIGN;
-      if (payload) begin
+      guard_next = 2'd0;
+      if (payload & ~ring_empty & ~ring_short) begin
         offset_next = offset + 5'd1;
         index_next  = index_step;
         if (index == 10'd0) begin
@@ -283,14 +343,16 @@ module tpp_estore_read (
       case (t2_kind)
         KIND_V1: begin
           out_select = OUT_V1;
+          guard_next = 2'd0;
           if (mode == MODE_NEW) begin
             mode_next = MODE_NDF;
-          end else if (t2_justify_allowed & (justify_request == REQUEST_NEGATIVE)) begin
+          end else if (t2_justify_allowed & (guard == GUARD_DONE) & justify_negative) begin
             mode_next = MODE_DEC;
-          end else if (t2_justify_allowed & (justify_request == REQUEST_POSITIVE)) begin
+          end else if (t2_justify_allowed & (guard == GUARD_DONE) & justify_positive) begin
             mode_next = MODE_INC;
           end else begin
-            mode_next = MODE_NORM;
+            mode_next  = MODE_NORM;
+            guard_next = (guard == GUARD_DONE) ? GUARD_DONE : guard + 2'd1;
           end
         end
         KIND_V2: begin
@@ -339,7 +401,7 @@ module tpp_estore_read (
 
   always_ff @(posedge clk) begin
     t3_addr   <= t2_addr;
-    t3_fields <= {ack_next, break_next, epoch_next, mode_next, index_next, offset_next};
+    t3_fields <= {guard_next, ack_next, break_next, epoch_next, mode_next, index_next, offset_next};
     t3_bank   <= 8'b1 << read_offset[4:2];
     t3_byte   <= read_offset[1:0];
     t3_out    <= t2_active ? out_select : OUT_ONES;

@@ -27,6 +27,7 @@ module tpp_estore_scan (
   output logic        rctx_read,
   output logic [8:0]  rctx_read_addr,
   input  logic [4:0]  rctx_offset,
+  input  logic [1:0]  rctx_start,         // start request and acknowledge
   output logic        rctx_write,
   output logic [8:0]  rctx_write_addr,
   output logic [3:0]  rctx_write_data     // alarm seq, alarm, request
@@ -36,6 +37,7 @@ module tpp_estore_scan (
   localparam logic [1:0] REQUEST_NONE     = 2'd0;
   localparam logic [1:0] REQUEST_POSITIVE = 2'd1;
   localparam logic [1:0] REQUEST_NEGATIVE = 2'd2;
+  localparam logic [1:0] REQUEST_LOW      = 2'd3;
 
   // ADDRESS SEQUENCE
   logic [3:0] group;
@@ -63,6 +65,10 @@ module tpp_estore_scan (
   logic       second_alarm;
   logic [4:0] fill;
   logic [1:0] request;
+
+  // RECEIVE STALL
+  logic [10:0] quiet_cycles;
+  logic        stalled;
 
   // RESULT
   logic       result_full;
@@ -154,12 +160,31 @@ module tpp_estore_scan (
     end
   end
 
+  // RECEIVE STALL
+  // Rings run empty only while no payload byte arrives, so a low ring is reported only after 1024
+  // cycles without one. A burst of receive justifications then never stops a tributary.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quiet_cycles <= 11'd0;
+    end else if (dec_valid) begin
+      quiet_cycles <= 11'd0;
+    end else if (!stalled) begin
+      quiet_cycles <= quiet_cycles + 11'd1;
+    end
+  end
+
+  assign stalled = quiet_cycles[10];
+
   // FILL AND REQUEST
+  // The read side never passes the committed offset, so the fill is exact modulo 32. A low ring is not
+  // reported while a start is pending, because the read offset still belongs to the old ring.
   assign fill = {second_word, 2'b00} - rctx_offset;
 
   always_comb begin
     if (fill >= 5'd20) begin
       request = REQUEST_NEGATIVE;
+    end else if (stalled & (fill <= 5'd8) & (rctx_start[1] == rctx_start[0])) begin
+      request = REQUEST_LOW;
     end else if (fill <= 5'd12) begin
       request = REQUEST_POSITIVE;
     end else begin
