@@ -335,9 +335,11 @@ transmit slot.
   the committed offset, so the value modulo 32 is exact.
 - Fill >= 20 requests a negative justification for the next multiframe (one extra data byte in V3),
   fill 9 to 12 a positive one (stuff at position 35, 26 or 0).
-- Fill <= 8 reports the ring as low (request 11), which stops a TU-12 or TU-11 (section Read side) and
-  counts as a positive request for a TU-3. It is not reported while a start is pending in ``rctx``,
-  because the read offset then still belongs to the old ring.
+- Fill <= 8 reports the ring as low (request 11) once no payload byte has arrived for 1024 cycles
+  (8.8 us). A low ring stops a TU-12 or TU-11 (section Read side) and counts as a positive request for
+  a TU-3. It is not reported while a start is pending in ``rctx``, because the read offset then still
+  belongs to the old ring. A burst of receive justifications, which the transmit side follows at one
+  per four pointer frames, therefore never stops a tributary.
 - The read side takes a request at V1. After an NDF or a justification, at least three pointer frames
   pass without a justification (ITU-T G.707, section 8, pointer generation). The pointer frame is the
   125 us frame for a TU-3 and the 500 us multiframe for a TU-12 or TU-11. The read side counts the
