@@ -67,7 +67,8 @@
       "+test=startq",
       "+test=bistret +cnt_fault",
       "+test=pointer",
-      "+test=epoch"
+      "+test=epoch",
+      "+test=fill"
     ]
   },
   "spec": "doc/plan.rst",
