@@ -428,7 +428,7 @@ transmit outputs, whose hold check spans one period, have more than 8 ns of hold
 Frequency. The transmit frame runs free at 14,580 ``clk`` cycles and only checks ``tx_fs`` against its
 expected word (design plan, section Transmit frame sync). ``clk`` must therefore be locked in frequency
 to the source of ``tx_fs``. An offset of f ppm moves the sync edge by 0.0146 f cycles a frame, so it
-leaves its 3-cycle word within about 206 / f frames (26 ms at 1 ppm) and realigns the frame, which
+leaves its on-time window, which ends at most three cycles from the aligned edge, within about 206 / f frames (26 ms at 1 ppm) and realigns the frame, which
 sends every tributary as TU-AIS for up to one multiframe. No frequency tolerance for ``clk`` is
 specified beyond that.
 
@@ -498,9 +498,9 @@ bounded to one ``clk`` period from their register.
      - 2.56 / 4.95 / 6.10 ns
 
 ``tx_fs`` is an 8 kHz pulse, high and low for at least 20 ns, whose rising edge marks the first word of
-a transmit frame. The first word of an aligned frame is launched 0 to 2 ``clk`` cycles before the first
+a transmit frame. After an alignment the first word is launched 0 to 2 ``clk`` cycles before the first
 ``clk`` edge that samples ``tx_fs`` high (interface specification, section Transmit bus). A dither of
-one ``clk`` cycle is ignored, and a move held for three frames realigns the frame.
+one ``clk`` cycle from that edge is ignored, and a move held for three frames realigns the frame.
 
 
 SPI

@@ -205,12 +205,15 @@ Transmit bus
 - Data, markers and parity change on the falling edge of ``tx_clk`` and are captured by the receiver
   on its rising edge, two ``clk`` cycles (17.15 ns) later.
 - Every ``tx_clk`` period is exactly three ``clk`` cycles, through ``tx_fs`` dither and realign.
-- In an aligned frame the first word is launched (``tx_clk`` falling) at a ``clk`` edge 0 to 2
-  cycles before the first ``clk`` edge that samples ``tx_fs`` high.
+- After an alignment the first word of the frame is launched (``tx_clk`` falling) at a ``clk`` edge
+  0 to 2 cycles before the first ``clk`` edge that samples the aligning ``tx_fs`` edge high. Later
+  edges are on time from one cycle earlier to one cycle later than that edge, so the launch lies
+  from 1 cycle after to 3 cycles before the sampling edge.
 - This follows from the pipeline. The frame counter leads the pins by 14 cycles (5 request stages,
   6 store stages, the word register and the output register). An edge sampled at ``clk`` edge e
-  reaches the counter at e + 1 and is on time in word 5, counter cycles 15 to 17 of the frame, so e
-  lies 14 to 16 cycles after the counter's word 0, which reaches the pins at cycle 14.
+  reaches the counter at e + 1. An alignment puts it in word 5, counter cycles 15 to 17 of the frame,
+  so e lies 14 to 16 cycles after the counter's word 0, which reaches the pins at cycle 14. Edges in
+  counter cycles 14 to 18 are on time.
 - The dither and move rules are those of the design plan, section Transmit frame sync.
 - After reset the bus holds zero data and markers with ``tx_par`` = 1, and ``tx_clk`` is low, until
   the transmit pipeline has filled. It then carries a free-running frame from its word 0, C1/J0
@@ -466,7 +469,7 @@ Where two requests can meet on one address or resource, the outcome is as follow
      - Ignored.
    * - RX_RESET against RUN = 1
      - A break. Words in the FIFO are dropped and every VC hunts.
-   * - ``tx_fs`` edge in the expected word
+   * - ``tx_fs`` edge on time (word 5 and one cycle either side)
      - Ignored. No alarm and no change of the frame (design plan, section Transmit frame sync).
    * - Two CTRL writes in one frame
      - Each word is committed in turn, so the last one holds.

@@ -732,12 +732,14 @@ Transmit frame sync
   ``tx_fs`` rising edge. The synchronizer starts from 0, so a ``tx_fs`` that is already high at the
   first ``clk`` edge after the release counts as a rising edge. This first alignment finishes the
   word in progress and then loads word 6, so the first aligned frame goes out without words 0 to 5,
-  its C1/J0 marker among them. It raises no ``TXFS_MOVED``.
+  its C1/J0 marker among them. It raises no ``TXFS_MOVED``. As at a realign, the multiframe phase
+  steps at this load only if the cut frame's H4 has gone out.
 - The free-running frame before the first alignment is cut short where word 6 is loaded. An edge
   that happens to come in word 5 of that frame is on time, and the load then continues the count.
 - The synchronized edge is expected while the frame counter (stage D0, ahead of the bus by the
-  transmit pipeline) is in word 5 of the frame. Every one of that word's three ``clk`` cycles counts
-  as on time, so a dither of one cycle either way is allowed.
+  transmit pipeline) is in word 5 of the frame. An alignment can leave the edge on any of that word's
+  three ``clk`` cycles, so an edge counts as on time from the last cycle of word 4 to the first cycle
+  of word 6. A dither of one cycle either way from the aligned edge is thus allowed.
 - An edge in any other word is a move. Three consecutive moves that each land within one word of the
   one before realign the frame. An on-time edge restarts the count, so a one-cycle dither never
   realigns.
@@ -746,7 +748,11 @@ Transmit frame sync
   frame goes out whole with its C1/J0 and overhead. Only the last old frame is cut short or
   lengthened. The load never changes the slot phase, so every ``tx_clk`` period stays exactly three
   ``clk`` cycles. The multiframe phase steps at the load only if that frame's H4 has already gone
-  out.
+  out, which we take as the counter having reached word 2718 (row 5, m = 9), the first H4 word. A
+  cut among the H4 words 2718 to 2723 therefore steps the phase for every VC, and a VC whose H4 was
+  not sent sees one skip in its H4 sequence while its tributaries restart.
+- Each H4 byte carries the phase that the counter had when the byte was mapped, so a phase step
+  while H4 bytes are in the pipeline does not change them.
 - The confirming edge raises ``TXFS_MOVED``, and the 2-bit transmit epoch increments at the load.
   Each tributary restarts through its read side (section Read side). Realigns are at least three
   frames apart, so the epoch cannot wrap between two V5 bytes.

@@ -60,11 +60,13 @@ module tpp_txasm (
   logic [3:0]  delay_group [STORE_LATENCY];
   logic        delay_pl    [STORE_LATENCY];
   logic        delay_c1j1  [STORE_LATENCY];
+  logic [1:0]  delay_phase [STORE_LATENCY];
   logic [1:0]  t6_slot;
   logic [2:0]  t6_class;
   logic [3:0]  t6_group;
   logic        t6_pl;
   logic        t6_c1j1;
+  logic [1:0]  t6_phase;
 
   // ASSEMBLY
   logic [95:0] path_parity;             // BIP-8 per group, this frame
@@ -150,11 +152,13 @@ module tpp_txasm (
     delay_group[0] <= t0_group;
     delay_pl[0]    <= t0_pl;
     delay_c1j1[0]  <= t0_c1j1;
+    delay_phase[0] <= tx_frame_phase;
     for (int stage = 1; stage < STORE_LATENCY; stage++) begin
       delay_class[stage] <= delay_class[stage-1];
       delay_group[stage] <= delay_group[stage-1];
       delay_pl[stage]    <= delay_pl[stage-1];
       delay_c1j1[stage]  <= delay_c1j1[stage-1];
+      delay_phase[stage] <= delay_phase[stage-1];
     end
   end
 
@@ -163,6 +167,7 @@ module tpp_txasm (
   assign t6_group = delay_group[STORE_LATENCY-1];
   assign t6_pl    = delay_pl[STORE_LATENCY-1];
   assign t6_c1j1  = delay_c1j1[STORE_LATENCY-1];
+  assign t6_phase = delay_phase[STORE_LATENCY-1];
 
   // T6 BYTE
   always_comb begin
@@ -180,14 +185,15 @@ module tpp_txasm (
     end
   end
 
-  // H4 announces the phase of the next frame; it sits in row 5, far from a frame boundary.
+  // H4 announces the phase of the next frame. It takes the phase that travelled with the byte,
+  // because a realign can step the counter's phase while H4 bytes are still in the pipeline.
   always_comb begin
     case (t6_class)
       CLASS_TRIB:   byte_out = txb_data;
       CLASS_NPI1:   byte_out = 8'h93;
       CLASS_NPI2:   byte_out = 8'he0;
       CLASS_C2:     byte_out = 8'h02;
-      CLASS_H4:     byte_out = {6'd0, frame_phase + 2'd1};
+      CLASS_H4:     byte_out = {6'd0, t6_phase + 2'd1};
       CLASS_B3:     byte_out = group_parity;
       CLASS_B3_VC4: byte_out = vc4_parity;
       default:      byte_out = 8'h00;

@@ -19,6 +19,7 @@ module tpp_txasm_frame (
   // near the sync edge.
   localparam logic [12:0] EXPECTED_WORD = 13'd5;
   localparam logic [12:0] LAST_WORD     = 13'd4859;
+  localparam logic [8:0]  H4_COLUMN     = 9'd9;    // first H4 word, row 5
 
   logic        sync_level;
   logic        sync_last;
@@ -38,6 +39,7 @@ module tpp_txasm_frame (
   logic        realign_pending;
   logic [12:0] realign_word;            // last word of the old frame
   logic        realign_load;
+  logic        h4_sent;
 
   // FRAME SYNC
   tpp_sync #(.WIDTH(1)) u_txfs_sync (
@@ -58,9 +60,11 @@ module tpp_txasm_frame (
   assign sync_edge = sync_level & ~sync_last;
 
   // MOVE DETECTION
-  // The expected word spans three cycles around the expected edge, so a one-cycle dither
-  // of the sync never changes the frame phase.
-  assign on_time            = (word_count == EXPECTED_WORD);
+  // An alignment can leave the edge on an outer cycle of the expected word, so the window
+  // reaches one cycle into each neighbour word to keep a one-cycle dither on time.
+  assign on_time            = (word_count == EXPECTED_WORD)
+                            | ((word_count == EXPECTED_WORD - 13'd1) & (slot == 2'd2))
+                            | ((word_count == EXPECTED_WORD + 13'd1) & (slot == 2'd0));
   assign candidate_distance = {1'b0, word_count} - {1'b0, candidate};
   assign candidate_near     = (candidate_distance == 14'd0)
                             | (candidate_distance == 14'd1)
@@ -117,6 +121,9 @@ module tpp_txasm_frame (
   end
 
   // COUNTERS
+  // The phase steps at a cut once the frame's first H4 word is out
+  assign h4_sent = (row > 4'd5) | ((row == 4'd5) & (column >= H4_COLUMN));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot        <= 2'd0;
@@ -131,7 +138,7 @@ module tpp_txasm_frame (
     end else begin
       slot <= word_end ? 2'd0 : slot + 2'd1;
       // The first alignment loads word 6 (row 0, m = 3) at once, so that frame goes out without
-      // words 0 to 5. A frame whose H4 has gone out moves to the next phase.
+      // words 0 to 5.
       if (load) begin
         word_low    <= 1'b0;
         column      <= 9'd3;
@@ -139,7 +146,7 @@ module tpp_txasm_frame (
         column_mod3 <= 2'd0;
         column_div3 <= 7'd0;
         word_count  <= EXPECTED_WORD + 13'd1;
-        if (row >= 4'd6) begin
+        if (h4_sent) begin
           frame_phase <= frame_phase + 2'd1;
         end
       end else if (realign_load) begin
@@ -150,7 +157,7 @@ module tpp_txasm_frame (
         column_div3 <= 7'd0;
         word_count  <= 13'd0;
         epoch       <= epoch + 2'd1;
-        if (row >= 4'd6) begin
+        if (h4_sent) begin
           frame_phase <= frame_phase + 2'd1;
         end
       end else if (word_end) begin
