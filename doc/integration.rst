@@ -583,8 +583,11 @@ The start-up sequence:
 While the ``clk`` domain is in reset the transmit bus holds zero data and markers with ``tx_par`` = 1
 and ``tx_clk`` low. After the release the bus keeps that word until the 16th ``clk`` edge, when it
 launches word 0 of a free-running frame with its C1/J0 marker. That frame is cut short at the first
-alignment to ``tx_fs`` and carries no traffic (design plan, section Ports in reset). Until ``INIT_DONE`` the receive bus is ignored,
-memory and counter reads over SPI return 0 with ``ACCESS_ERR``, and every tributary is sent as TU-AIS.
+alignment to ``tx_fs`` and carries no traffic (design plan, section Ports in reset), provided that
+``tx_fs`` runs before ``RUN`` is written 1. A first alignment after tributaries have started cuts
+their frame without restarting them, so their transmitted pointers change without NDF. Until
+``INIT_DONE`` the receive bus is ignored, memory and counter reads over SPI return 0 with
+``ACCESS_ERR``, and every tributary is sent as TU-AIS.
 Register writes are taken at any time after the release.
 
 An ``RX_RESET`` written over SPI lasts at least one 48-bit frame, 4.8 us at 10 MHz, well above its
