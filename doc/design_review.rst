@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before the RTL, the plan was worked through by readers who had no part in it, with concrete cases for
+Before the RTL, the plan was worked through with concrete cases for
 ordinary operation, limits and mode changes, and budgets. Each finding below was checked against the
 plan and the kit's views, and the design plan was changed as stated. A second round worked four more
 cases through the changed plan.
@@ -50,7 +50,11 @@ simulation.
        TU-3-only AU-4. Counters, alarms and pointer state are checked against the model
    * - ``test=txfs``
      - ``tx_fs`` dithering by one cycle, then steps of 7 and -5 words that give two realigns three
-       frames apart, TXFS_MOVED, and H4 on every frame through both realigns
+       frames apart, TXFS_MOVED, and H4 on every frame through both realigns. The first alignment
+       cuts the free-running frame in row 5 after its H4, the aligned edge is put on the first and on
+       the last ``clk`` cycle of word 5 and dithered one cycle outward three times (no realign), and a
+       move of 2,719 words cuts a frame right after its first H4 word. A monitor at the pins checks
+       that every H4 of VC 0 is one more than the last
    * - ``test=resets``
      - an SPI frame begun in reset, ``rst_n`` at its minimum length in each ``clk`` cycle of a receive
        word transfer, ``RX_RESET`` by the shortest SPI pulse in each cycle, both resets together, and
@@ -60,6 +64,22 @@ simulation.
        restarting after a receive break (RX_RESET) so that the TU-3 offer meets a full start queue.
        The run fails unless the TU-3 starts exactly once, on its first J1 after the break, with
        matching content
+   * - ``test=pointer``
+     - twelve TU-3: three hunts, BIST, a locked preload and RUN = 1, after which every TU-3 must start;
+       then group 0 changed from a TU-3 to seven TUG-2 of TU-12, whose TU-12 at the old address must be
+       acquired from LOP; then eight alternating new pointers on one TU-3 and one new pointer and seven
+       invalid words on another, which must each enter LOP at the eighth frame with ``irq_n`` low
+   * - ``test=epoch``
+     - four AU-4 of TU-12 at one pointer and phase; groups 0, 3, 6 and 9 carry a TU-3 with 0 to 3
+       NDFs and then TU-12 again, which must send TU-AIS until their new start (one group's break
+       count is then a multiple of four); then an NDF to every TU-12 in one multiframe and
+       ``RX_RESET`` committed on the ``clk`` edge that loads a word holding fresh 16th ring bytes, after
+       which no tributary may start before the hunt ends
+   * - ``test=fill``
+     - 10 TU-3, 21 TU-12 and 28 TU-11 with one 120 us stop of ``rx_clk``: every ring must run empty
+       once, send TU-AIS, restart with an NDF and carry correct bytes after. The model fails any byte
+       sent before it was received, and in every run any justification within three pointer frames of
+       the last NDF or justification
 
 Sign-off checks are named by their group (timing, layout, decks), and flow reports by their stage.
 

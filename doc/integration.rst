@@ -532,14 +532,14 @@ meet these figures at the pins:
      - at least 20 ns
    * - ``spi_miso`` valid after ``spi_sck`` fall
      - at most 25.7 ns plus the ``spi_sck`` input path and the ``spi_miso`` output path, each
-       bounded to 8.573 ns by the constraints, about 34 ns at slow (s03)
+       bounded to 8.573 ns by the constraints, about 33 ns at slow (s26)
    * - ``spi_miso`` hold after ``spi_sck`` fall
      - at least 17.1 ns
 
-- The ``spi_miso`` figure adds the s03 pad paths to the third ``clk`` edge after the fall, which the
-  interface specification derives. The ``spi_sck`` input path is at most 1.8 ns and the register to the
-  ``spi_miso`` pin at most 6.6 ns into 10 pF, at the slow corner. At 10 MHz the host samples 50 ns after
-  the fall, which leaves about 16 ns for the board and the host's setup.
+- The ``spi_miso`` figure adds s26's pad paths to the third ``clk`` edge after the fall, which the
+  interface specification derives. The ``spi_sck`` input path is 1.6 ns and the register to the
+  ``spi_miso`` pin 5.8 ns into 10 pF, at the slow corner. At 10 MHz the host samples 50 ns after the
+  fall, which leaves about 17 ns for the board and the host's setup.
 - ``spi_miso`` is a push-pull output that is driven 0 while ``spi_csn`` is high. It is never high
   impedance, so a MISO line shared with other devices needs an external buffer or multiplexer.
 - ``irq_n`` is an active-low level on a push-pull output. It cannot be wired with other interrupt

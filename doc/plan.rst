@@ -9,7 +9,7 @@ own frame, which follows the 8 kHz frame sync ``tx_fs``, generates new TU pointe
 level, and drives a 16-bit transmit bus with a forwarded clock. Up to 336 tributaries are handled at
 once, with every one active at full rate.
 
-The chip is built in IHP SG13G2 as one flat level with its pad ring: about 27,000 standard cells,
+The chip is built in IHP SG13G2 as one flat level with its pad ring: about 30,000 standard cells,
 thirteen 512x32 SRAM macros, a black-box temperature sensor and process monitor, and 86 pads. The core
 clock is 116.64 MHz, three core cycles for every bus word. A 10 MHz SPI port holds the configuration,
 the sticky alarms with their interrupt, the error counters, raw access to every memory and a memory
@@ -1094,10 +1094,14 @@ array's cut area from the via definition that the layout uses and prints the rea
 The via arrays over the SRAMs set the width of the SRAM straps. Run s24, with 2.5 um straps and 45
 cuts on a 4.42 um pin, carried up to 0.607 mA (VSS) and 0.529 mA (VDD) at 1.25 times the workload in
 one Via4 array next to a TopMetal1 strap, 93% and 81% of its limit. A 5 um strap puts 90 cuts on a
-4.42 um pin and 60 on a 2.81 um pin, twice the cuts of a 2.5 um strap. A macro's current spreads over
-the same arrays, so we expect about 47% and 41% on those arrays and about 17% on the TopVia1 arrays
-over the SRAMs (30 cuts). The rail via stacks (14 cuts, 0.107 mA, 53%) and TopVia2 (16%) do not
-depend on the SRAM straps. The IR analysis of the routed layout is the measurement.
+4.42 um pin and 60 on a 2.81 um pin, twice the cuts of a 2.5 um strap. Run s26 measured the 5 um
+straps: 1.353 mA (VSS) and 0.809 mA (VDD) in the worst Via4 arrays, 104% and 62% of their limit, on the
+westmost SRAM beside the west supply pads. The worst array lies 7 um from the TopVia1 array that feeds
+its strap from the westmost TopMetal1 strap, and the macro's VSS pin carries 1.086 mA along its length
+there. The wider straps drew more current through that array, not less. How the pads' current and the
+macro's own divide there has not been analysed. The rail via stacks (14 cuts) reach 59.7%, and the TopVia1 arrays over the SRAMs (30 cuts) 27%.
+The worst Via4 arrays miss the 60% bar, which stays open until the grid keeps the pads' current off the
+macro's pins.
 
 Grid
 ~~~~
@@ -1220,9 +1224,8 @@ The first synthesis (run r01) gave 24,964 cells at ``ALARM_BITS`` = 4, and the s
 placement (run r02) 26,515 cells at ``ALARM_BITS`` = 5. One alarm bit costs about 1,445 cells and 350
 flops. ``ALARM_BITS`` is therefore 5, the value nearest to 31,000 within 3 to 5. The register port came
 out smaller than the estimate above (8,300 cells against 11,000 at 4 alarm bits, run r01), so the plan's
-figure is corrected to about 27,000 cells at ``ALARM_BITS`` = 5: the frozen RTL gives 27,005 cells and
-6,092 flops (run s03). The specification's cell limit of 54,000 is twice that. No logic is added to reach
-a size.
+figure is corrected. At ``ALARM_BITS`` = 5 the RTL gives 30,413 cells and 6,656 flops (run s26), and
+the specification's cell limit of 54,000 is 1.8 times that. No logic is added to reach a size.
 
 Cells added after synthesis are counted apart. On the routed layout of run s03 (40,490 cells without
 filler) they were:

@@ -574,3 +574,29 @@ whose commit cannot be established, and its record column then says what is know
      - 755,113
      - 59.05
      - ``s24_signoff.rst``
+   * - s26
+     - 35fa9b8, clean clone, empty build folder, one uninterrupted ``make signoff THREADS=8
+       SIGNOFF_FLAGS=--record``
+     - sign-off, every check: SIGNOFF PASS; every own check passes but ir_em (Via4 at 104.1%, pending)
+     - 0.061
+     - 0.000
+     - 0.248 (slow), 0.048 (fast); shift 0.094 (fast)
+     - 0
+     - 0 (router); 0 deck markers
+     - 30,413
+     - 832,862
+     - 59.55
+     - ``s26_signoff.rst``
+   * - s27
+     - 35fa9b8, clean clone, empty build folder, one uninterrupted ``make signoff THREADS=6 ROUTE_SEED=1
+       SIGNOFF_FLAGS=--record`` (a second layout of s26's commit)
+     - sign-off, every check: SIGNOFF PASS; every own check passes but ir_em (Via4 at 104.1%)
+     - 0.063
+     - 0.000
+     - 0.201 (slow), 0.051 (fast); shift 0.051 (fast)
+     - 0
+     - 0 (router); 0 deck markers
+     - 30,413
+     - 830,024
+     - 59.48
+     - ``s26_signoff.rst``

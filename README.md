@@ -11,61 +11,67 @@ memory BIST.
 
 ![Routed layout](runs/layout.png)
 
-**Status: release 1.3.2, signed off.** Run s24 built the chip from a clean clone of commit a8a43f6 with
-an empty build folder in one uninterrupted `make signoff`: the sign-off command gives SIGNOFF PASS (28
-checks passed, none failed) and every project check passes, the clock trunk included (every routed
-segment and patch at double width and double spacing). After `make signoff` had exited, the release bars
-(`signoff run --release`) passed on the same build (30 checks with the lock and the record; its DRC left out the kit's extra rules, as the command does for a release of over 10,000 cells, while s24's DRC ran them), and `signoff/pending` is empty. Run s25 built a
-second layout of the same commit (`ROUTE_SEED=1`, which changes routing from the route stage on) the same
-way, and it too gives SIGNOFF PASS with every project check passing. Release 1.3.2 is the layout that
-commit a8a43f6 builds (RTL frozen at commit bd1e912, testbench and reference model as in release 1.3);
-later commits change only the recorded figures, documents and run records, none of which a stage of the
-flow reads. `runs/release_1.3.2.rst` gives the release notes, and `runs/release_1.3.1.rst` to
-`runs/release_1.0.rst` describe the earlier releases (runs s20, s14, s11, s08, s05).
+**Status: release 1.4; the sign-off command passes, one project check is open.** Run s26 built the
+chip from a clean clone of commit 35fa9b8 with an empty build folder in one uninterrupted `make signoff`:
+the sign-off command gives SIGNOFF PASS (28 checks passed, none failed), and every project check passes
+but the supply electromigration check, which fails at three Via4 arrays over the westmost SRAM (104% and
+62% of the DC limit read per um2 of cut area, against 60%). That item stands in `signoff/pending`, and
+`make signoff` therefore exits with an error. Run s27 built a second layout of the same commit
+(`ROUTE_SEED=1`) the same way, with the same result. The release bars were not run on s26.
+
+Release 1.4 mends nine defects of release 1.3.2 at the pins (pointer interpretation, the elastic
+store's starts and breaks, the read side, justification spacing and transmit frame sync), each with a
+bench test that fails before the mend, and reads the via cut layers per um2 of cut area as the design
+plan does. Commits after 35fa9b8 change the bench (one test placed to the clock cycle), the documents,
+the pending list and the run records, none of which a stage of the flow reads. The bench, gate-level
+simulation, coverage and mutant checks of commit 05f7c64, whose bench and model are the released ones,
+passed on s26's build. `runs/release_1.4.rst`
+gives the release notes and `runs/s26_signoff.rst` the record; `runs/release_1.3.2.rst` to
+`runs/release_1.0.rst` describe the earlier releases (runs s24, s20, s14, s11, s08, s05).
 
 Rebuilt elsewhere, the same commit gives the same layout: the flow orders nothing by memory address
-(`runs/t09_machine_parting.rst`), and s24's clock tree is the one that release 1.3.1 and another machine
-built. The flow now closes on both layouts that were tried of one commit; the three changes since
-release 1.3.1 that got it there are in `runs/s24_signoff.rst`.
+(`runs/t09_machine_parting.rst`). s26 and s27 were built on a machine that had not built this design
+before, from the committed files alone.
 
 ## Targets and results
 
-Figures are from run s24 unless the row says otherwise; `runs/` describes each run. s24 is the layout
-of commit a8a43f6, built from a clean clone with an empty build folder and signed off in the same
+Figures are from run s26 unless the row says otherwise; `runs/` describes each run. s26 is the layout
+of commit 35fa9b8, built from a clean clone with an empty build folder and signed off in the same
 invocation with `make signoff THREADS=8 SIGNOFF_FLAGS=--record` (the figures are in `runs/signoff.csv`;
-the record is `runs/s24_signoff.rst`). s25 is a second layout of the same commit (`ROUTE_SEED=1`),
+the record is `runs/s26_signoff.rst`). s27 is a second layout of the same commit (`ROUTE_SEED=1`),
 built and signed off the same way; its figures are in the record.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; release bars passed (30 checks with the lock and the record); the second layout s25 SIGNOFF PASS, 28 checks passed | s24, s25 |
-| cells (synthesized, ALARM_BITS = 5) | at most 54,000 | 27,044 at sign-off (6,091 registers); 41,456 placed with tree, repair, hold, tie and diode cells | s24 |
-| die area | at most 8,702,500 um2 | 8,702,500 um2 (2,950 um square) | s24 |
-| utilization at the floorplan | 53% | 52.91% | s24 (own check) |
-| throughput, core cycles per received word | at most 3.0 | 2.9993, no word lost | s24 |
-| setup at slow 1.08 V 125 C, routed, sign-off parasitics | >= 0 | +0.105 ns (func and bist), shift +3.028 ns; s25 +0.078 ns | s24, s25 |
-| hold at slow, typical and fast, routed | >= 0 | +0.162, +0.090, +0.021 ns (func and bist); shift +0.021 ns (fast); s25 fast +0.026 ns | s24, s25 |
-| slew, capacitance, fanout at every corner | within limits | no pin over a limit | s24, s25 |
-| clock insertion from the pad / skew, slow | < 3.5 ns / < 0.6 ns | 2.795 to 3.181 ns / 0.386 ns; s25 2.888 to 3.293 ns / 0.406 ns | s24, s25 (own check) |
-| clock-pin slew at typical | at most 150 ps | 67 ps | s24 |
-| signal wiring on TopMetal1 / TopMetal2 | 0 um | 0 um / 0 um (Metal2 to Metal5 only) | s24 |
-| antenna, DRC, LVS | clean | 0 nets, 0 markers, match | s24, s25 |
-| power at the workload | reported | 113.2 mW (core 89.4 mW, pads 23.7 mW) | s24 |
-| static IR drop at 1.25 x peak | < 2% per rail | VDD 0.987%, VSS 0.763% (0.79% and 0.61% at the workload) | s24 (own check) |
-| supply current density at 1.25 x peak | < 60% of the LEF DC limit | at most 25.2% (a Metal1 VDD rail) | s24 (own check) |
-| clock trunk at double width and spacing | every trunk segment | 0 of 3,944 segments and 0 of 1,977 patches under double width or double spacing; s25 0 of 3,923 and 0 of 1,994 | s24, s25 (own check) |
-| clock trunk charging current | < 60% of the DC limit at its width | at most 5.9% | s24 (own check) |
-| scan shift through all 8 chains, final netlist | pass | pass | s24, s25 (own check) |
-| four-state reset simulation | no unknown control output | pass | s24, s25 (own check) |
-| memory BIST on the final netlist, a planted fault per macro | each macro flags its own bit | clean run passes; each of the 13 runs flags exactly its own bit | s24, s25 (own check) |
-| mutants caught | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 100% (20 of 20) | s24 |
-| line and branch coverage | 90% | 99.7% and 99.6% | s24 |
+| sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; the second layout s27 SIGNOFF PASS, 28 checks passed; release bars not run | s26, s27 |
+| cells (synthesized, ALARM_BITS = 5) | at most 54,000 | 30,413 at sign-off (6,656 registers); 45,850 placed with tree, repair, hold, tie and diode cells | s26 |
+| die area | at most 8,702,500 um2 | 8,702,500 um2 (2,950 um square) | s26 |
+| utilization at the floorplan | 53% | 52.96% | s26 (own check) |
+| throughput, core cycles per received word | at most 3.0 | 2.9993, no word lost | s26 |
+| setup at slow 1.08 V 125 C, routed, sign-off parasitics | >= 0 | +0.061 ns (func and bist), shift +1.196 ns; s27 +0.063 ns | s26, s27 |
+| hold at slow, typical and fast, routed | >= 0 | +0.248, +0.156, +0.048 ns (func and bist); shift +0.094 ns (fast); s27 fast +0.051 ns | s26, s27 |
+| slew, capacitance, fanout at every corner | within limits | no pin over a limit | s26, s27 |
+| clock insertion from the pad / skew, slow | < 3.5 ns / < 0.6 ns | 2.944 to 3.282 ns / 0.339 ns; s27 2.942 to 3.283 ns / 0.340 ns | s26, s27 (own check) |
+| clock-pin slew at typical | at most 150 ps | 96 ps | s26 |
+| signal wiring on TopMetal1 / TopMetal2 | 0 um | 0 um / 0 um (Metal2 to Metal5 only) | s26 |
+| antenna, DRC, LVS | clean | 0 nets, 0 markers, match | s26, s27 |
+| power at the workload | reported | 120.4 mW (core 96.7 mW, pads 23.7 mW) | s26 |
+| static IR drop at 1.25 x peak | < 2% per rail | VDD 0.919%, VSS 0.872% | s26 (own check) |
+| supply current density at 1.25 x peak | < 60% of the LEF DC limit, cut layers per um2 of cut area | **not met**: 104.1% (VSS) and 62.3% (VDD) in three Via4 arrays over the westmost SRAM; every other class under 60% (rail via stacks 59.7%); pending | s26, s27 (own check) |
+| clock trunk at double width and spacing | every trunk segment | 0 of 3,988 segments and 0 of 2,318 patches under double width or double spacing; s27 0 of 3,999 and 0 of 2,313 | s26, s27 (own check) |
+| clock trunk charging current | < 60% of the DC limit at its width | at most 5.0% | s26 (own check) |
+| scan shift through all 8 chains, final netlist | pass | pass | s26, s27 (own check) |
+| four-state reset simulation | no unknown control output | pass | s26, s27 (own check) |
+| memory BIST on the final netlist, a planted fault per macro | each macro flags its own bit | clean run passes; each of the 13 runs flags exactly its own bit | s26, s27 (own check) |
+| mutants caught | 85% of 30, 70% of 20 in control | 100% (30 of 30), 100% (20 of 20) | s26 |
+| line and branch coverage | 90% | 99.8% and 99.8% | s26 |
 
 The flow's routed timing agreed with sign-off's to 0.1 ps on the 20 worst setup and hold endpoints of
 s03 and s05 (`runs/r09_timing_correlation.rst`, `runs/s05/worst_paths.txt`), and the ECO's closing check
-gave the same setup, hold and electrical misses as sign-off in s06, s08, s11, s14, s20 and s24 (s24:
-+0.105 ns setup, +0.021 ns fast hold, no miss, in both). In s25 it gave the same setup and no miss, but
-fast hold +0.003 ns against sign-off's +0.026 ns, a difference that was not looked into. The clock-tree stage predicted routed setup to 35 ps in
+gave the same setup, hold and electrical misses as sign-off in s06, s08, s11, s14, s20, s24, s26 and s27
+(s26: +0.061 ns setup, +0.048 ns fast hold, no miss, in both; s27: +0.063 and +0.051 ns). In s25 it gave
+the same setup and no miss, but fast hold +0.003 ns against sign-off's +0.026 ns, a difference that was
+not looked into. The clock-tree stage predicted routed setup to 35 ps in
 s04 and s05.
 
 ## Building and testing
@@ -109,8 +115,9 @@ every stage. On this machine, builds with different memory layouts gave the same
 end of the ECO (run s17), and builds at 6 and 8 threads the same through routing (s15, s16); a
 processor of another model has not been tried. Should a rebuild still differ, the first differing
 digest names the stage, and the sign-off command's `record` check fails for the figures that differ.
-Whether the rest then closes depends on the layout. On release 1.3.2's commit both layouts that were
-tried closed (s24, and s25 with `ROUTE_SEED=1`); on release 1.3.1's, the second layout (s21) stopped at
+Whether the rest then closes depends on the layout. On release 1.4's commit both layouts that were
+tried passed every check but the supply EM one (s26, and s27 with `ROUTE_SEED=1`); on release 1.3.2's
+both closed (s24, s25); on release 1.3.1's, the second layout (s21) stopped at
 the ECO's trunk step. Should the trunk step keep a piece narrow on another layout, the ECO stops right
 after it and lists the piece in `build/flow/reports/trunk_kept.txt`.
 
@@ -140,8 +147,9 @@ pad fillers, corners, antenna diodes).
 `make signoff` also writes the hand-over reports: the IR and electromigration table by class at 1.25 times
 the peak workload (`build/own/ir_em/`), the clock-trunk current table (`build/own/clock_trunk.txt`) and
 the memory BIST simulation of the final netlist with a fault planted in each macro in turn
-(`build/own/mbist/`). Excerpts of s24's are in `runs/s24/`, with its worst setup and hold paths
-(`runs/worst_paths.py`) and its stage digests (of the second layout s25's in `runs/s25/`; of s20's,
+(`build/own/mbist/`). Excerpts of s26's are in `runs/s26/`, with its worst setup and hold paths
+(`runs/worst_paths.py`) and its stage digests (of the second layout s27's in `runs/s27/`; of s24's and
+s25's, release 1.3.2, in `runs/s24/` and `runs/s25/`; of s20's,
 s14's, s11's, s08's and s05's, releases 1.3.1 to 1.0, in `runs/s20/`, `runs/s14/`, `runs/s11/`,
 `runs/s08/` and `runs/s05/`; of s21's in `runs/s21/`).
 
@@ -163,38 +171,81 @@ s14's, s11's, s08's and s05's, releases 1.3.1 to 1.0, in `runs/s20/`, `runs/s14/
 
 ## Open items
 
-Closed in s24 (release 1.3.2): every check of the sign-off command (function, coverage, mutants,
+Closed in s26 (release 1.4): every check of the sign-off command (function, coverage, mutants,
 gate-level simulation, equivalence, crossings, constraints and exceptions, setup and hold in every mode
 and corner, electrical limits, clocks, placement, routing, antennas, power grid, power and IR drop, DRC,
-LVS, goals), the release bars, scan shift, reset, memory BIST, clock insertion and skew, utilization,
-throughput, supply electromigration, and the clock trunk at double width and double spacing. Closed in
-this release as well: the flow closes on a second layout of the same commit (s25, `ROUTE_SEED=1`, every
-check of the sign-off command and every own check passing), which release 1.3.1's did not (s21 stopped
-at the trunk step). A rebuild of one commit gives the same databases stage by stage
-(`runs/t09_machine_parting.rst`).
+LVS, goals), scan shift, reset, memory BIST, clock insertion and skew, utilization, throughput, static IR
+drop and the clock trunk at double width and double spacing, on both layouts tried (s26, and s27 with
+`ROUTE_SEED=1`). The nine defects of release 1.3.2 named in `runs/s26_signoff.rst` are mended, each
+with a bench test that fails on the earlier RTL. Two layouts of the commit were tried; that the flow
+closes on every layout is not shown, and the trunk step can still keep a piece narrow on another (see
+below), where the ECO stops.
 
-`signoff/pending` is empty: release 1.3.2 has no sign-off item open. Two layouts are what was tried;
-that the flow closes on every layout is not shown, and the trunk step can still keep a piece narrow on
-another (see below), where the ECO stops.
+Open:
 
-The synthesized design has about 27,000 cells, not the 31,000 first planned: ALARM_BITS is 5, the value
+- Supply electromigration, in `signoff/pending`: read per um2 of cut area, as the design plan reads
+  the cut layers, three Via4 arrays over the westmost SRAM carry 104.1% (VSS) and 62.3% (VDD) of their
+  DC limit at 1.25 times the workload, against 60% (s26; s27 the same). Release 1.3.2's layout was at
+  93% and 81% under the same reading, which its check did not apply (it gave each cut the whole LEF
+  value and reported 25.2%). One attempt was made, 5 um straps with twice the cuts on every array
+  over the SRAMs, and it raised the worst array's current from 0.607 mA to 1.353 mA. The rail via
+  stacks stand at 59.7%.
+- The release bars (`signoff run --release`) were not run on s26.
+- A first `tx_fs` alignment after tributaries have started (below).
+
+The synthesized design has about 30,400 cells, not the 31,000 first planned: ALARM_BITS is 5, the value
 nearest 31,000 within 3 to 5, and no function was added to reach a size.
 
 Known weaknesses, found by the bench, the mutant analysis or by reading:
 
-- One mutant survives: a justification request code (11) that the scanner never writes. It can only
-  enter the context memory by a raw memory write with RUN = 0, for which the specification defines no
-  outcome, and the scanner rewrites the field of every tributary within one sweep after RUN rises.
-- The bench took 55 s in all in s14 (the sign-off command notes runs over 40 s as slowing gate-level
-  simulation and mutants).
+- A first `tx_fs` alignment that comes after tributaries have started cuts the free-running frame
+  without stepping the transmit epoch, so their transmitted pointers change without an NDF. The bench
+  shows it with the first edge placed three frames after reset (cycle 52,741 of the txfs run), on this
+  release's RTL as on the earlier ones. The integration notes ask for `tx_fs` before `RUN` = 1, which
+  avoids it. A mend (the epoch steps at the first alignment's load unless the edge came on time) passed
+  every bench run with that edge added, but it changes the RTL after this release's layout was built, so
+  it is not in this release. The bench does not check the first aligned frame, which has no C1/J0.
+- The read side never reads an uncommitted ring word of a TU-3 (each group's next write word is followed
+  from the bank writes). For a TU-12 or TU-11 the guard rests on timing: the scanner reports a low ring at
+  a fill of 8 or less once no payload byte has arrived for 1,024 cycles, and it visited each tributary
+  within 16.9 us in the paths run. A line that stops while a ring's fill is already near 6 leaves a margin
+  of about one byte.
+- With three pointer frames between justifications, a receive side that justifies in consecutive
+  multiframes (the paths run's stimulus) moves faster than the transmit pointer may follow, and the fill
+  then settles near 9 to 13 instead of 16.
+- The receive epochs are held at 0 during the initialization sweep, and a group's tributaries are held
+  idle while it hunts, but the 2-bit epochs still count. `RUN` toggled four times, each within about one
+  row of a hunt exit so that an address receives no byte in between, could make an epoch alias. No bench
+  run drives that.
+- Mode registers written while `RUN` = 1: a `TU3_MODE` change holds the group until the next J1, but a
+  `TU11_MODE` change is not held before the next J1, an `AU_MODE` change leaves a few cycles before its
+  hunt rises, and modes changed and changed back within one frame leave the idled tributaries at TU-AIS
+  until their next restart. The integration notes' procedure (`RUN` = 0, the modes, `RUN` = 1) avoids
+  all three.
+- Cases the bench does not drive: a LOP from eight new or invalid pointers on a TU-12 or TU-11 (the
+  pointer run uses TU-3s, and the interpreter's rule does not depend on the type); a type change through
+  `TU11_MODE` or `AU_MODE`, and a retyped tributary whose old TU-3 pointer was above 139; a realign cut
+  between words 2,720 and 3,238 other than the first alignment near word 2,990. The H4 monitor at the pins
+  follows VC 0, and the model checks the other VCs' H4.
+- Between a hunt exit and the first byte of a retyped address, the scanner still reads that address's
+  old `ptr` state. The address is idle then and is sent as TU-AIS.
+- The epoch run places its `RX_RESET` commit on the clock edge that loads a chosen receive word, from the
+  bench's own timing model of the receive FIFO and decoder. Should that pipeline change, the commit could
+  miss the byte and the test would pass whether or not the rule holds. The test checks that the target
+  word holds 16th ring bytes, but the commit edge cannot be seen at the pins.
+- The model's TU-3 justification spacing counts a cut frame as a frame once its H4 has gone out, as the
+  multiframe phase does.
+- The bench's twelve runs take about 50 s in all (the sign-off command notes runs over 40 s as slowing
+  gate-level simulation and mutants).
 - The transmit checker checks content and pointer rules, not a fixed pointer value, since the
   specification leaves start time and justification timing to the implementation within those rules.
 - The sensor's views are estimates, and the sensor has no layout of its own.
-- The trunk clearance at the start of the ECO still moves 2,086 cells by a site or two and routes 5,114
-  nets again (s24; 1,916 and 4,702 in s25, 2,132 and 5,165 in s20), so the ECO's first round starts from
-  a database that differs from the routed one: in s25 setup went from -0.353 ns after routing to -0.041
-  ns there, in s24 from +0.014 to +0.021 ns, in s20 from -0.191 to -0.266 ns, until that round's repair.
-- Hold at fast is +0.021 ns at an SRAM data input (s24; +0.026 ns in s25, +0.029 ns in s20). An ECO round starts repairing only for a miss
+- The trunk clearance at the start of the ECO still moves 1,833 cells by a site or two and routes 4,644
+  nets again (s26; 2,114 and 5,282 in s27, 2,086 and 5,114 in s24), so the ECO's first round starts from
+  a database that differs from the routed one: in s26 setup went from -0.195 ns after routing to -0.287
+  ns there, in s27 from +0.028 to +0.067 ns, in s24 from +0.014 to +0.021 ns, until that round's repair.
+- Hold at fast is +0.048 ns at a removal check of a transmit-clock register (s26; +0.051 ns in s27,
+  +0.021 ns at an SRAM data input in s24). An ECO round starts repairing only for a miss
   (negative setup or hold, an electrical miss or an antenna net), and then repairs hold to a 0.05 ns
   margin before routing. In s14 the second round, entered for an antenna net, took hold to +0.052 ns,
   and its routing brought it back to +0.030 ns, which no later round repairs.
@@ -227,8 +278,8 @@ Known weaknesses, found by the bench, the mutant analysis or by reading:
   has room for it farther away (since 93511a0); the router then has to find that access. Where it does
   not, its marker becomes a free zone and the own trunk check reports the trunk there at sign-off.
 - The route stage's trunk-cell placement moves a trunk cell up to 120 sites along its row to clear the
-  grid's via stacks and, since 93511a0, the pins of other trunk nets in the rows above and below; in s24
-  and s25 it moved 431 cells (58 of them for the rows) and kept none. A cell with no clear place within
+  grid's via stacks and, since 93511a0, the pins of other trunk nets in the rows above and below; in s26
+  and s27 it moved 461 cells (67 of them for the rows) and kept none (431 and 58 in s24 and s25). A cell with no clear place within
   120 sites would stay (listed in `build/flow/reports/trunk_cells.txt`), and its wiring might then not
   meet the rule. The rule keeps pins apart, not the router's accesses: run s23's two pins were 1.0 um
   apart and their accesses still came within the rule's spacing, which the trunk step then closed.
