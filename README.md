@@ -301,6 +301,11 @@ Known weaknesses, found by the bench, the mutant analysis or by reading:
   and with `trunk_pin_boxes`). `flow/test_trunk_cells.tcl` collects the grid's via shapes with its own loop, like
   `supply_via_boxes` in `flow/trunk_wire.tcl`, on purpose, so that the test does not count with the
   code that it tests.
+- `duplicates --change --base 5ab8184` pairs release 1.4's additions with existing code in four places,
+  all by shape: the pointer run's BIST start and wait loop copies the bist run's (`tb/tpp_tb.sv`), and
+  three runs of field assignments and shadow registers in `rtl/tpp_ptrint.sv`, `rtl/tpp_posdec.sv` and
+  `rtl/tpp_estore_read.sv`. They were left as they are, since the tests and the RTL are the ones that
+  s26 was built and signed off with.
 - The hand-off SPEF scales capacitance per corner but not resistance, as sign-off does.
 - Until commit 46cf350 the trunk step's notch test measured a piece's added metal past other widened
   pieces too, so a region that two widened pieces covered was tested by neither; `make
