@@ -1098,8 +1098,10 @@ one Via4 array next to a TopMetal1 strap, 93% and 81% of its limit. A 5 um strap
 straps: 1.353 mA (VSS) and 0.809 mA (VDD) in the worst Via4 arrays, 104% and 62% of their limit, on the
 westmost SRAM beside the west supply pads. The worst array lies 7 um from the TopVia1 array that feeds
 its strap from the westmost TopMetal1 strap, and the macro's VSS pin carries 1.086 mA along its length
-there. The wider straps drew more current through that array, not less. How the pads' current and the
-macro's own divide there has not been analysed. The rail via stacks (14 cuts) reach 59.7%, and the TopVia1 arrays over the SRAMs (30 cuts) 27%.
+there. The wider straps drew more current through that array, not less. In the IR solver's model a
+macro's pins are joined at its centre, and most of that current is the core's, crossing the macro
+toward the west pads (trial t11: the macro's own current alone puts 13.4% on the array). The rail via
+stacks (14 cuts) reach 59.7%, and the TopVia1 arrays over the SRAMs (30 cuts) 27%.
 The worst Via4 arrays miss the 60% bar, which stays open until the grid keeps the pads' current off the
 macro's pins.
 

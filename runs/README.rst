@@ -600,3 +600,16 @@ whose commit cannot be established, and its record column then says what is know
      - 830,024
      - 59.48
      - ``s26_signoff.rst``
+   * - t11
+     - s26's sign-off IR network written out and solved again with ngspice, with grid variants edited
+       into the network (scratch, 35fa9b8's layout)
+     - IR network only; nothing built
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - 30,413
+     - not read
+     - not read
+     - ``t11_via4_pass_through.rst``

@@ -171,4 +171,4 @@ Not checked
   24, lines 99.80% and branches 99.76%, mutants 30 of 30 and 20 of 20.
 - The own trunk tests (``make test-trunk-*``) were not run on these builds.
 - How the pads' current and the macro's own divide at the worst Via4 array was not analysed in the
-  run; see the design's README for the open item.
+  run. Trial t11 did so afterwards on s26's IR network (``runs/t11_via4_pass_through.rst``).

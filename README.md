@@ -189,7 +189,11 @@ Open:
   93% and 81% under the same reading, which its check did not apply (it gave each cut the whole LEF
   value and reported 25.2%). One attempt was made, 5 um straps with twice the cuts on every array
   over the SRAMs, and it raised the worst array's current from 0.607 mA to 1.353 mA. The rail via
-  stacks stand at 59.7%.
+  stacks stand at 59.7%. Trial t11 solved s26's IR network again: the solver joins each macro's pins at
+  its centre, and about 1.18 mA of the worst array's 1.354 mA is the core's current crossing the macro
+  toward the west supply pads. On that network, keeping the TopVia1 cuts over each macro only at the
+  four TopMetal1 columns nearest its centre gave 37.8% (VSS) and 51.2% (VDD); it has not been built
+  (`runs/t11_via4_pass_through.rst`).
 - The release bars (`signoff run --release`) were not run on s26.
 - A first `tx_fs` alignment after tributaries have started (below).
 
