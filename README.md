@@ -25,9 +25,9 @@ bench test that fails before the mend, and reads the via cut layers per um2 of c
 plan does. Commits after 35fa9b8 change the bench (one test placed to the clock cycle), the documents,
 the pending list and the run records, none of which a stage of the flow reads. The bench, gate-level
 simulation, coverage and mutant checks of commit 05f7c64, whose bench and model are the released ones,
-passed on s26's build. `runs/release_1.4.rst`
-gives the release notes and `runs/s26_signoff.rst` the record; `runs/release_1.3.2.rst` to
-`runs/release_1.0.rst` describe the earlier releases (runs s24, s20, s14, s11, s08, s05).
+passed on s26's build. `runs/release_1.4.rst` gives the release notes and `runs/s26_signoff.rst` the
+record; `runs/release_1.3.2.rst` to `runs/release_1.0.rst` describe the earlier releases (runs s24,
+s20, s14, s11, s08, s05).
 
 Rebuilt elsewhere, the same commit gives the same layout: the flow orders nothing by memory address
 (`runs/t09_machine_parting.rst`). s26 and s27 were built on a machine that had not built this design
@@ -205,7 +205,7 @@ Known weaknesses, found by the bench, the mutant analysis or by reading:
 - A first `tx_fs` alignment that comes after tributaries have started cuts the free-running frame
   without stepping the transmit epoch, so their transmitted pointers change without an NDF. The bench
   shows it with the first edge placed three frames after reset (cycle 52,741 of the txfs run), on this
-  release's RTL as on the earlier ones. The integration notes ask for `tx_fs` before `RUN` = 1, which
+  release's RTL, and the earlier releases' first-alignment load is the same. The integration notes ask for `tx_fs` before `RUN` = 1, which
   avoids it. A mend (the epoch steps at the first alignment's load unless the edge came on time) passed
   every bench run with that edge added, but it changes the RTL after this release's layout was built, so
   it is not in this release. The bench does not check the first aligned frame, which has no C1/J0.
