@@ -77,7 +77,8 @@ module tpp_core #(
   logic [1:0]  dec_tu_type;
   logic [9:0]  dec_pos;
   logic [7:0]  dec_data;
-  logic [1:0]  dec_epoch;
+  logic [11:0] hunt_exit;
+  logic [83:0] hold_end;
   logic [83:0] type_change;
   logic        rx_free;
   logic [11:0] hunt;
@@ -300,9 +301,9 @@ module tpp_core #(
     .dec_tu_type  (dec_tu_type),
     .dec_pos      (dec_pos),
     .dec_data     (dec_data),
-    .dec_epoch    (dec_epoch),
     .rx_free      (rx_free),
     .hunt         (hunt),
+    .hunt_exit    (hunt_exit),
     .rx_break     (),
     .type_change  (type_change)
   );
@@ -321,9 +322,10 @@ module tpp_core #(
     .dec_tu_type   (dec_tu_type),
     .dec_pos       (dec_pos),
     .dec_data      (dec_data),
-    .dec_epoch     (dec_epoch),
     .rx_free       (rx_free),
     .type_change   (type_change),
+    .hunt_exit     (hunt_exit),
+    .hold_end      (hold_end),
     .ptr_loaded    (raw_port_b_q[MEM_PTR]),
     .ptr_loaded_addr (raw_addr_q),
     .scan_ptr_en   (scan_ptr_en),
@@ -358,7 +360,6 @@ module tpp_core #(
     .vc_start      (vc_start),
     .vc_restart    (vc_restart),
     .vc_ais        (vc_ais),
-    .vc_epoch      (),
     .vc_tu_type    (vc_tu_type),
     .alarm_set     (alarm_set),
     .alarm_addr    (alarm_addr),
@@ -373,8 +374,10 @@ module tpp_core #(
     .init_done      (init_done_q),
     .dec_valid      (dec_valid),
     .dec_addr       (dec_addr),
+    .dec_tu_type    (dec_tu_type),
     .rx_free        (rx_free),
     .hunt           (hunt),
+    .hold_end       (hold_end),
     .vc_valid       (vc_valid),
     .vc_addr        (vc_addr),
     .vc_data        (vc_data),

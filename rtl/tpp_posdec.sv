@@ -19,9 +19,9 @@ module tpp_posdec (
   output logic [1:0]  dec_tu_type,
   output logic [9:0]  dec_pos,
   output logic [7:0]  dec_data,
-  output logic [1:0]  dec_epoch,
   output logic        rx_free,
   output logic [11:0] hunt,
+  output logic [11:0] hunt_exit,            // per group, its VC leaves the hunt
   output logic        rx_break,
   output logic [83:0] type_change           // per group and TUG-2, the tributary type changed
 );
@@ -132,7 +132,6 @@ module tpp_posdec (
   logic [6:0]  vc4_c3 [4];
   logic [11:0] set_tu11;
   logic [11:0] set_tu3;
-  logic [1:0]  epoch [12];
 
   logic [11:0] select;
   logic [1:0]  au;
@@ -200,7 +199,6 @@ module tpp_posdec (
   logic [9:0]  cur_base;
   logic [6:0]  cur_addend;
   logic [7:0]  cur_data;
-  logic [3:0]  cur_group;
   logic [11:0] hunt_next;
 
   // BREAKS
@@ -657,16 +655,7 @@ module tpp_posdec (
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        epoch[s] <= '0;
-      end else if (!init_done) begin
-        // The sweep writes epoch 0 into every poh word, so the group epochs start again with it.
-        epoch[s] <= '0;
-      end else if (active && vc_exit && !force_lane && vc_groups[s]) begin
-        epoch[s] <= epoch[s] + 2'd1;
-      end
-    end
+    assign hunt_exit[s] = active && vc_exit && !force_lane && vc_groups[s];
   end
 
   for (genvar a = 0; a < 4; a++) begin : g_vc4
@@ -700,12 +689,10 @@ module tpp_posdec (
       cur_base <= '0;
       cur_addend <= '0;
       cur_data <= '0;
-      cur_group <= '0;
     end else begin
       cur_valid <= active && !force_lane && sel_state == STATE_SYNC && !j1_seen
                    && sel_column == COLUMN_PAYLOAD && structure_ok;
       cur_data <= lane_data[0];
-      cur_group <= address_group;
       if (tu3_path) begin
         cur_addr <= {address_group, 5'd0};
         cur_kind <= (sel_c3 == 7'd0) ? sel_row[2:0] + 3'd1 : KIND_PAYLOAD;
@@ -730,7 +717,6 @@ module tpp_posdec (
   assign dec_tu_type = cur_type;
   assign dec_pos = cur_base + 10'(cur_addend);
   assign dec_data = cur_data;
-  assign dec_epoch = (cur_group < 4'd12) ? epoch[cur_group] : 2'd0;
   assign rx_free = !cur_valid;
 
   // HUNT STATUS

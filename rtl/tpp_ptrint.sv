@@ -13,9 +13,10 @@ module tpp_ptrint (
   input  logic [1:0]  dec_tu_type,
   input  logic [9:0]  dec_pos,
   input  logic [7:0]  dec_data,
-  input  logic [1:0]  dec_epoch,
   input  logic        rx_free,
   input  logic [83:0] type_change,
+  input  logic [11:0] hunt_exit,
+  input  logic [83:0] hold_end,
   input  logic        ptr_loaded,            // raw write of a ptr word over MEM
   input  logic [8:0]  ptr_loaded_addr,
 
@@ -56,7 +57,6 @@ module tpp_ptrint (
   output logic        vc_start,
   output logic        vc_restart,
   output logic        vc_ais,
-  output logic [1:0]  vc_epoch,
   output logic [1:0]  vc_tu_type,
 
   output logic        alarm_set,
@@ -94,7 +94,6 @@ module tpp_ptrint (
   logic [1:0]  r3_tu_type;
   logic [9:0]  r3_pos;
   logic [7:0]  r3_data;
-  logic [1:0]  r3_epoch;
   logic [9:0]  r3_opportunity;
   logic [7:0]  r3_low_limit;
 
@@ -104,7 +103,6 @@ module tpp_ptrint (
   logic [1:0]  r4_tu_type;
   logic [9:0]  r4_pos;
   logic [7:0]  r4_data;
-  logic [1:0]  r4_epoch;
   logic        r4_payload;
   logic        r4_v1;
   logic        r4_v2;
@@ -120,6 +118,8 @@ module tpp_ptrint (
   // TYPE CHANGES
   logic [383:0] retyped;                    // per address, ptr is stale until its next byte
   logic         r4_retyped;
+  logic [383:0] restart_due;                // per address, a restart at its next byte
+  logic         r4_due;
   logic [31:0]  ptr_word;
 
   // PTR AND POH FIELDS
@@ -142,12 +142,10 @@ module tpp_ptrint (
   logic [1:0]  pending_rei;
   logic [1:0]  pending_increment;
   logic [1:0]  pending_decrement;
-  logic [1:0]  epoch_seen;
   logic        accumulator_valid;
 
   // R4 RESULTS
   logic        in_norm;
-  logic        epoch_change;
   logic [9:0]  opportunity;
   logic [9:0]  last_value;
   logic [9:0]  active_plus;
@@ -204,7 +202,6 @@ module tpp_ptrint (
   logic        vc_restart_q;
   logic        vc_ais_q;
   logic [7:0]  vc_data_q;
-  logic [1:0]  vc_epoch_q;
   logic [1:0]  vc_tu_type_q;
   logic [4:0]  alarm_kinds_q;
 
@@ -240,7 +237,6 @@ module tpp_ptrint (
     r3_tu_type <= dec_tu_type;
     r3_pos     <= dec_pos;
     r3_data    <= dec_data;
-    r3_epoch   <= dec_epoch;
   end
 
   always_comb begin
@@ -274,7 +270,6 @@ module tpp_ptrint (
     r4_tu_type        <= r3_tu_type;
     r4_pos            <= r3_pos;
     r4_data           <= r3_data;
-    r4_epoch          <= r3_epoch;
     r4_payload        <= (r3_kind == KIND_PAYLOAD);
     r4_v1             <= (r3_kind == KIND_V1);
     r4_v2             <= (r3_kind == KIND_V2);
@@ -288,6 +283,7 @@ module tpp_ptrint (
     r4_in_range       <= (r3_data <= r3_low_limit);
     r4_label_mismatch <= (r3_data[3:1] != label);
     r4_retyped        <= retyped[r3_addr];
+    r4_due            <= restart_due[r3_addr];
   end
 
   // TYPE CHANGES
@@ -308,6 +304,29 @@ module tpp_ptrint (
         for (int k = 0; k < 7; k++) begin
           if (type_change[7 * g + k]) begin
             retyped[32 * g + 4 * k +: 4] <= 4'b1111;
+          end
+        end
+      end
+    end
+  end
+
+  // RESTARTS DUE
+  // Every tributary of a VC that leaves the hunt, or of a TUG-2 whose mode hold ends, restarts at its
+  // next byte. A flag per address cannot alias the way a short epoch count can when an address gets
+  // no byte across several hunts. The sweep writes every poh word, so the flags start again with it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restart_due <= '0;
+    end else if (!init_done) begin
+      restart_due <= '0;
+    end else begin
+      if (r4_valid && r4_due) begin
+        restart_due[r4_addr] <= 1'b0;
+      end
+      for (int g = 0; g < 12; g++) begin
+        for (int k = 0; k < 7; k++) begin
+          if (hunt_exit[g] || hold_end[7 * g + k]) begin
+            restart_due[32 * g + 4 * k +: 4] <= 4'b1111;
           end
         end
       end
@@ -337,7 +356,6 @@ module tpp_ptrint (
   assign pending_rei       = poh_a_rdata[24:23];
   assign pending_increment = poh_a_rdata[26:25];
   assign pending_decrement = poh_a_rdata[28:27];
-  assign epoch_seen        = poh_a_rdata[30:29];
   assign accumulator_valid = poh_a_rdata[31];
 
   // JUSTIFICATION STEPS
@@ -360,7 +378,6 @@ module tpp_ptrint (
   // BYTE CLASSIFICATION
   // The pointer moves at the opportunity itself, so the V5 after it is found at the new value.
   assign in_norm      = (state == STATE_NORM);
-  assign epoch_change = (r4_epoch != epoch_seen);
   assign stuff        = r4_payload & in_norm & (justification == JUSTIFY_INC) & r4_at_opportunity;
   assign v3_data      = r4_v3 & in_norm & (justification == JUSTIFY_DEC);
   assign vc_byte      = (r4_payload & in_norm & ~stuff) | v3_data;
@@ -413,7 +430,7 @@ module tpp_ptrint (
     .v5_rdi           (r4_data[0]),
     .label_mismatch   (r4_label_mismatch),
     .parity           (accumulator),
-    .parity_check     (accumulator_valid & ~epoch_change),
+    .parity_check     (accumulator_valid & ~r4_due),
     .rdi_count        (rdi_count),
     .rdi_state        (rdi_state),
     .label_count      (label_count),
@@ -478,7 +495,7 @@ module tpp_ptrint (
   end
 
   // NEXT POH WORD
-  assign restart = epoch_change | (r4_v2 & pointer_accept);
+  assign restart = r4_due | (r4_v2 & pointer_accept);
 
   always_comb begin
     if (start) begin
@@ -492,7 +509,7 @@ module tpp_ptrint (
 
   always_comb begin
     poh_next        = poh_a_rdata;
-    poh_next[30:29] = r4_epoch;
+    poh_next[30:29] = 2'd0;
     poh_next[31]    = accumulator_valid_after;
     if (r4_v2) begin
       poh_next[9:0]   = pointer_candidate;
@@ -510,7 +527,7 @@ module tpp_ptrint (
     end
   end
 
-  assign poh_write = r4_v2 | start | epoch_change;
+  assign poh_write = r4_v2 | start | r4_due;
 
   // ALARM EVENTS
   assign kinds[0] = r4_v2 & pointer_lop_entered;
@@ -545,7 +562,6 @@ module tpp_ptrint (
     ptr_wdata_q  <= ptr_next;
     poh_wdata_q  <= poh_next;
     vc_data_q    <= r4_data;
-    vc_epoch_q   <= r4_epoch;
     vc_tu_type_q <= r4_tu_type;
   end
 
@@ -565,7 +581,6 @@ module tpp_ptrint (
   assign vc_start    = vc_start_q;
   assign vc_restart  = vc_restart_q;
   assign vc_ais      = vc_ais_q;
-  assign vc_epoch    = vc_epoch_q;
   assign vc_tu_type  = vc_tu_type_q;
 
   assign alarm_set   = |alarm_kinds_q;

@@ -138,7 +138,8 @@ module tpp_txasm_frame (
     end else begin
       slot <= word_end ? 2'd0 : slot + 2'd1;
       // The first alignment loads word 6 (row 0, m = 3) at once, so that frame goes out without
-      // words 0 to 5.
+      // words 0 to 5. Unless the edge came in word 5, the free-running frame is cut, and the epoch
+      // steps so that started tributaries realign.
       if (load) begin
         word_low    <= 1'b0;
         column      <= 9'd3;
@@ -146,6 +147,9 @@ module tpp_txasm_frame (
         column_mod3 <= 2'd0;
         column_div3 <= 7'd0;
         word_count  <= EXPECTED_WORD + 13'd1;
+        if (word_count != EXPECTED_WORD) begin
+          epoch <= epoch + 2'd1;
+        end
         if (h4_sent) begin
           frame_phase <= frame_phase + 2'd1;
         end
