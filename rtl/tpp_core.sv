@@ -78,7 +78,8 @@ module tpp_core #(
   logic [9:0]  dec_pos;
   logic [7:0]  dec_data;
   logic [11:0] hunt_exit;
-  logic [83:0] hold_end;
+  logic [95:0] mode_hold;
+  logic [95:0] hold_end;
   logic [83:0] type_change;
   logic        rx_free;
   logic [11:0] hunt;
@@ -304,6 +305,8 @@ module tpp_core #(
     .rx_free      (rx_free),
     .hunt         (hunt),
     .hunt_exit    (hunt_exit),
+    .mode_hold    (mode_hold),
+    .hold_end     (hold_end),
     .rx_break     (),
     .type_change  (type_change)
   );
@@ -374,9 +377,9 @@ module tpp_core #(
     .init_done      (init_done_q),
     .dec_valid      (dec_valid),
     .dec_addr       (dec_addr),
-    .dec_tu_type    (dec_tu_type),
     .rx_free        (rx_free),
     .hunt           (hunt),
+    .mode_hold      (mode_hold),
     .hold_end       (hold_end),
     .vc_valid       (vc_valid),
     .vc_addr        (vc_addr),

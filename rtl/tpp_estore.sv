@@ -8,10 +8,10 @@ module tpp_estore (
   // Position decode, R2
   input  logic         dec_valid,
   input  logic [8:0]   dec_addr,
-  input  logic [1:0]   dec_tu_type,
   input  logic         rx_free,
   input  logic [11:0]  hunt,
-  output logic [83:0]  hold_end,        // per group and TUG-2, a mode hold ended
+  input  logic [95:0]  mode_hold,       // per address bits [8:2]
+  input  logic [95:0]  hold_end,
 
   // Pointer interpreter, R5
   input  logic         vc_valid,
@@ -68,7 +68,6 @@ module tpp_estore (
   localparam logic [31:0] MASK_READ  = 32'hc07f_ffff;
   localparam logic [31:0] MASK_START = 32'h0380_0000;
   localparam logic [31:0] MASK_SCAN  = 32'h3c00_0000;
-  localparam logic [1:0]  TYPE_TU11  = 2'd1;
   localparam logic [1:0]  TYPE_TU3   = 2'd2;
 
   logic        active;
@@ -76,14 +75,8 @@ module tpp_estore (
   // BREAK EPOCHS
   logic [11:0]  hunt_q;
   logic [11:0]  tu3_restart;
-  logic [167:0] break_epoch;            // two bits per group and TUG-2
-  logic [11:0]  tx_tu3;                 // group sent as a TU-3
-  logic [11:0]  rx_tu3;                 // group received as a TU-3
-  logic [83:0]  tx_tu11;                // TUG-2 sent as TU-11
-  logic [83:0]  rx_tu11;                // TUG-2 received as TU-11
-  logic [83:0]  mode_differs;
-  logic [83:0]  mode_differs_q;
-  logic [83:0]  break_hold;
+  logic [191:0] break_epoch;            // two bits per address bits [8:2]
+  logic [95:0]  break_hold;
   logic [1:0]  dec_break;
   logic [1:0]  r3_break;
   logic [1:0]  r4_break;
@@ -124,10 +117,12 @@ module tpp_estore (
 
   assign active = run & init_done;
 
-  // A break epoch counts, per group and TUG-2, the starts of the group's hunts, the restarts of its
-  // TU-3 and the ends of the TUG-2's mode hold. A ring started under an older epoch sends TU-AIS until
-  // its next start. A TU-3 restart has to stop the read side at once, because its ring can be offered
-  // again before one scanner sweep.
+  // A break epoch counts, per TUG-2, the starts of its group's hunts, the restarts of its TU-3 and
+  // the ends of its mode hold. A ring started under an older epoch sends TU-AIS until its next start.
+  // A TU-3 restart has to stop the read side at once, because its ring can be offered again before
+  // one scanner sweep. A held TUG-2 sends every tributary as TU-AIS and drops its start requests. The
+  // level is needed because an address outside the mapping is never read, so its stored epoch can come
+  // round again.
   always_comb begin
     for (int group = 0; group < 12; group++) begin
       tu3_restart[group] = restart_begin & (vc_tu_type == TYPE_TU3) & (vc_addr[8:5] == group[3:0]);
@@ -136,82 +131,36 @@ module tpp_estore (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hunt_q      <= 12'd0;
-      break_epoch <= '0;
+      hunt_q <= 12'd0;
     end else begin
       hunt_q <= hunt;
-      for (int group = 0; group < 12; group++) begin
-        for (int tug2 = 0; tug2 < 7; tug2++) begin
-          if ((hunt[group] & ~hunt_q[group]) | tu3_restart[group] | hold_end[7 * group + tug2]) begin
-            break_epoch[2 * (7 * group + tug2) +: 2] <= break_epoch[2 * (7 * group + tug2) +: 2] + 2'd1;
+    end
+  end
+
+  for (genvar group = 0; group < 12; group++) begin : g_break
+    for (genvar tug2 = 0; tug2 < 8; tug2++) begin : g_tug2
+      if (tug2 < 7) begin : g_used
+        always_ff @(posedge clk or negedge rst_n) begin
+          if (!rst_n) begin
+            break_epoch[16 * group + 2 * tug2 +: 2] <= 2'd0;
+          end else if ((hunt[group] & ~hunt_q[group]) | tu3_restart[group] | hold_end[8 * group + tug2]) begin
+            break_epoch[16 * group + 2 * tug2 +: 2] <= break_epoch[16 * group + 2 * tug2 +: 2] + 2'd1;
           end
         end
+        assign break_hold[8 * group + tug2] = hunt[group] | mode_hold[8 * group + tug2];
+      end else begin : g_unused
+        always_ff @(posedge clk) begin
+          break_epoch[16 * group + 2 * tug2 +: 2] <= 2'd0;
+        end
+        assign break_hold[8 * group + tug2] = 1'b1;
       end
     end
   end
-
-  // MODE HOLD
-  // A mode change reaches the transmit frame at once and the decode only at the VC's next J1. Each
-  // side's type is taken from its own bytes, and a TUG-2 is held while the two differ. The level is
-  // needed because an address outside the mapping is never read, so its stored epoch can come round
-  // again. When a hold ends, the TUG-2's tributaries restart, since the hold idled them.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tx_tu3  <= 12'd0;
-      rx_tu3  <= 12'd0;
-      tx_tu11 <= 84'd0;
-      rx_tu11 <= 84'd0;
-    end else begin
-      for (int group = 0; group < 12; group++) begin
-        if (txr_valid & (txr_addr[8:5] == group[3:0])) begin
-          tx_tu3[group] <= (txr_tu_type == TYPE_TU3);
-        end
-        if (dec_valid & (dec_addr[8:5] == group[3:0])) begin
-          rx_tu3[group] <= (dec_tu_type == TYPE_TU3);
-        end
-        for (int tug2 = 0; tug2 < 7; tug2++) begin
-          if (txr_valid & (txr_addr[8:2] == 7'(8 * group + tug2)) & (txr_tu_type != TYPE_TU3)) begin
-            tx_tu11[7 * group + tug2] <= (txr_tu_type == TYPE_TU11);
-          end
-          if (dec_valid & (dec_addr[8:2] == 7'(8 * group + tug2)) & (dec_tu_type != TYPE_TU3)) begin
-            rx_tu11[7 * group + tug2] <= (dec_tu_type == TYPE_TU11);
-          end
-        end
-      end
-    end
-  end
-
-  always_comb begin
-    for (int group = 0; group < 12; group++) begin
-      for (int tug2 = 0; tug2 < 7; tug2++) begin
-        mode_differs[7 * group + tug2] = (tx_tu3[group] ^ rx_tu3[group])
-                                       | (~tx_tu3[group] & (tx_tu11[7 * group + tug2] ^ rx_tu11[7 * group + tug2]));
-        break_hold[7 * group + tug2]   = hunt[group] | mode_differs[7 * group + tug2];
-      end
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      mode_differs_q <= 84'd0;
-    end else begin
-      mode_differs_q <= mode_differs;
-    end
-  end
-
-  assign hold_end = mode_differs_q & ~mode_differs;
 
   // An offer carries the epoch of its byte's decode in R2. The epoch can step while the byte is in
   // R3 to R5, and that byte still belongs to the ring from before the break.
   always_comb begin
-    dec_break = 2'd0;
-    for (int group = 0; group < 12; group++) begin
-      for (int tug2 = 0; tug2 < 7; tug2++) begin
-        if (dec_addr[8:2] == 7'(8 * group + tug2)) begin
-          dec_break = break_epoch[2 * (7 * group + tug2) +: 2];
-        end
-      end
-    end
+    dec_break = (dec_addr[8:5] < 4'd12) ? break_epoch[2 * dec_addr[8:2] +: 2] : 2'd0;
   end
 
   always_ff @(posedge clk) begin

@@ -12,8 +12,8 @@ module tpp_estore_read (
   input  logic [9:0]   txr_pos,
   input  logic [1:0]   tx_epoch,
   input  logic [1:0]   tx_frame_phase,
-  input  logic [167:0] break_epoch,      // two bits per group and TUG-2
-  input  logic [83:0]  break_hold,       // group hunting or TUG-2 remapped
+  input  logic [191:0] break_epoch,      // two bits per address bits [8:2]
+  input  logic [95:0]  break_hold,       // group hunting or TUG-2 remapped
   output logic [7:0]   txb_data,         // T6
 
   // Read context
@@ -212,13 +212,9 @@ module tpp_estore_read (
     t1_tu3_word = 3'd0;
     for (int group = 0; group < 12; group++) begin
       if (t1_addr[8:5] == group[3:0]) begin
+        t1_break    = break_epoch[16 * group + 2 * int'(t1_addr[4:2]) +: 2];
+        t1_hold     = break_hold[8 * group + int'(t1_addr[4:2])];
         t1_tu3_word = tu3_word[group];
-      end
-      for (int tug2 = 0; tug2 < 7; tug2++) begin
-        if (t1_addr[8:2] == 7'(8 * group + tug2)) begin
-          t1_break = break_epoch[2 * (7 * group + tug2) +: 2];
-          t1_hold  = break_hold[7 * group + tug2];
-        end
       end
     end
   end

@@ -22,6 +22,8 @@ module tpp_posdec (
   output logic        rx_free,
   output logic [11:0] hunt,
   output logic [11:0] hunt_exit,            // per group, its VC leaves the hunt
+  output logic [95:0] mode_hold,            // per address bits [8:2], the two sides' types differ
+  output logic [95:0] hold_end,
   output logic        rx_break,
   output logic [83:0] type_change           // per group and TUG-2, the tributary type changed
 );
@@ -120,6 +122,8 @@ module tpp_posdec (
   logic [3:0]  carries_tug2_shadow;
   logic [1:0]  type_now [84];
   logic [1:0]  type_next [84];
+  logic [1:0]  type_sent [84];
+  logic [95:0] mode_differs;
 
   logic [2:0]  vc_state [12];
   logic        vc_h4_miss [12];
@@ -390,8 +394,25 @@ module tpp_posdec (
     for (genvar k = 0; k < 7; k++) begin : g_tug2
       assign type_now[7 * g + k] = (!au3_shadow[g / 3] && tu3_shadow[g]) ? 2'd2 : {1'b0, tu11_shadow[g][k]};
       assign type_next[7 * g + k] = (!au3[g / 3] && tu3_next) ? 2'd2 : {1'b0, tu11_next[k]};
+      assign type_sent[7 * g + k] = (!au3[g / 3] && tu3[g]) ? 2'd2 : {1'b0, tu11[7 * g + k]};
+      assign mode_differs[8 * g + k] = type_sent[7 * g + k] != type_now[7 * g + k];
+    end
+    assign mode_differs[8 * g + 7] = 1'b0;
+  end
+
+  // MODE HOLD
+  // The transmit frame takes the mode registers at once and the decode at the VC's next J1, so a
+  // TUG-2 is held while the two differ. The hold ends a cycle after the copy, so that the bytes
+  // decoded under the old type still carry the break epoch from before its end.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mode_hold <= '0;
+    end else begin
+      mode_hold <= mode_differs;
     end
   end
+
+  assign hold_end = mode_hold & ~mode_differs;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -16,7 +16,7 @@ module tpp_ptrint (
   input  logic        rx_free,
   input  logic [83:0] type_change,
   input  logic [11:0] hunt_exit,
-  input  logic [83:0] hold_end,
+  input  logic [95:0] hold_end,             // per address bits [8:2]
   input  logic        ptr_loaded,            // raw write of a ptr word over MEM
   input  logic [8:0]  ptr_loaded_addr,
 
@@ -120,6 +120,10 @@ module tpp_ptrint (
   logic         r4_retyped;
   logic [383:0] restart_due;                // per address, a restart at its next byte
   logic         r4_due;
+  logic         due_clear;
+  logic [11:0]  due_group;
+  logic [7:0]   due_tug2;
+  logic [3:0]   due_tu;
   logic [31:0]  ptr_word;
 
   // PTR AND POH FIELDS
@@ -314,19 +318,35 @@ module tpp_ptrint (
   // Every tributary of a VC that leaves the hunt, or of a TUG-2 whose mode hold ends, restarts at its
   // next byte. A flag per address cannot alias the way a short epoch count can when an address gets
   // no byte across several hunts. The sweep writes every poh word, so the flags start again with it.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      restart_due <= '0;
-    end else if (!init_done) begin
-      restart_due <= '0;
-    end else begin
-      if (r4_valid && r4_due) begin
-        restart_due[r4_addr] <= 1'b0;
-      end
-      for (int g = 0; g < 12; g++) begin
-        for (int k = 0; k < 7; k++) begin
-          if (hunt_exit[g] || hold_end[7 * g + k]) begin
-            restart_due[32 * g + 4 * k +: 4] <= 4'b1111;
+  always_comb begin
+    due_group = 12'd0;
+    due_tug2  = 8'd0;
+    due_tu    = 4'd0;
+    for (int i = 0; i < 12; i++) due_group[i] = (r4_addr[8:5] == 4'(i));
+    for (int i = 0; i < 8; i++) due_tug2[i] = (r4_addr[4:2] == 3'(i));
+    for (int i = 0; i < 4; i++) due_tu[i] = (r4_addr[1:0] == 2'(i));
+  end
+
+  assign due_clear = r4_valid && r4_due;
+
+  for (genvar g = 0; g < 12; g++) begin : g_due
+    for (genvar k = 0; k < 8; k++) begin : g_tug2
+      for (genvar t = 0; t < 4; t++) begin : g_tu
+        if (k < 7) begin : g_used
+          always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+              restart_due[32 * g + 4 * k + t] <= 1'b0;
+            end else if (!init_done) begin
+              restart_due[32 * g + 4 * k + t] <= 1'b0;
+            end else if (hunt_exit[g] || hold_end[8 * g + k]) begin
+              restart_due[32 * g + 4 * k + t] <= 1'b1;
+            end else if (due_clear && due_group[g] && due_tug2[k] && due_tu[t]) begin
+              restart_due[32 * g + 4 * k + t] <= 1'b0;
+            end
+          end
+        end else begin : g_unused
+          always_ff @(posedge clk) begin
+            restart_due[32 * g + 4 * k + t] <= 1'b0;
           end
         end
       end
