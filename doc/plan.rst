@@ -203,7 +203,8 @@ Transitions:
 - In NORM, NDF_enable is accepted at once as the new active pointer and restarts the tributary.
 - In NORM, inc_ind and dec_ind justify. A TU-12 or TU-11 honours every justification.
 - Three consecutive new_point with the same value are accepted as the new active pointer with a
-  restart.
+  restart. A run of equal new_point values goes on through the entry into LOP that it causes, so the
+  third equal value is accepted there.
 - Three consecutive AIS_ind enter AIS.
 - Eight consecutive inv_point enter LOP, and so do eight consecutive NDF_enable. The count in
   ``ptr[14:12]`` runs over one kind only, so a pointer of the other kind starts a new run. The eighth
