@@ -583,11 +583,10 @@ The start-up sequence:
 While the ``clk`` domain is in reset the transmit bus holds zero data and markers with ``tx_par`` = 1
 and ``tx_clk`` low. After the release the bus keeps that word until the 16th ``clk`` edge, when it
 launches word 0 of a free-running frame with its C1/J0 marker. That frame is cut short at the first
-alignment to ``tx_fs`` and carries no traffic (design plan, section Ports in reset), provided that
-``tx_fs`` runs before ``RUN`` is written 1. A first alignment after tributaries have started cuts
-their frame without restarting them, so their transmitted pointers change without NDF. Until
-``INIT_DONE`` the receive bus is ignored, memory and counter reads over SPI return 0 with
-``ACCESS_ERR``, and every tributary is sent as TU-AIS.
+alignment to ``tx_fs`` (design plan, section Ports in reset). Tributaries that have started in it
+restart at that alignment, with TU-AIS until their next V5 or J1 and an NDF pointer after, as at a
+realign. Until ``INIT_DONE`` the receive bus is ignored, memory and counter reads over SPI return 0
+with ``ACCESS_ERR``, and every tributary is sent as TU-AIS.
 Register writes are taken at any time after the release.
 
 An ``RX_RESET`` written over SPI lasts at least one 48-bit frame, 4.8 us at 10 MHz, well above its
@@ -623,6 +622,9 @@ Bring-up over SPI
 To change the mapping later, write ``RUN`` = 0, change the mode registers and write ``RUN`` = 1 again.
 Every tributary then restarts after the hunt. A tributary whose type has changed starts in LOP and is
 acquired from its pointers, while one that keeps its type resumes with the pointer it had.
+The mode registers can also be written while running. Only the TUG-2s whose type changes are then
+disturbed, and their tributaries are sent as TU-AIS until they start in the new type after the VC's
+next J1.
 
 
 Sensor and process monitor

@@ -400,7 +400,9 @@ Field notes:
 - IRQ_SUMMARY reports whether any bit is set, without the enables.
 - The mode registers are normally written with RUN = 0. A change of AU_MODE while running makes
   that AU hunt at once, and a change of TU3_MODE or TU11_MODE takes effect at the VC's next J1
-  (design plan, section Hunt).
+  (design plan, section Hunt). The tributaries of every TUG-2 whose type changes are sent as TU-AIS
+  from the write until they start in the new type, and those of a change written back before the J1
+  restart in their old one. Other TUG-2 carry on.
 - The counters wrap at 256 and are never cleared by a read.
 - MEM writes write the whole word. Reads and writes are taken only while raw access is allowed (see
   Requests that meet).

@@ -242,7 +242,7 @@ Restart events
 
 A restart (``vc_restart`` to the write side) is raised by:
 
-- a change of the receive epoch of the byte's group, at any byte kind and in any state,
+- a restart due at the byte's address (section Hunt), at any byte kind and in any state,
 - an accepted NDF or a new pointer accepted after three new_point,
 - a return to NORM from AIS or LOP.
 
@@ -326,17 +326,25 @@ an offer pending, the scanner reports the tributary as AIS in ``rctx``, so the r
 old ring within one sweep of the restart. A TU-3 ring can be offered again before one sweep, so a
 TU-3 restart also steps its group's break epoch, which stops the read side at once.
 
-The break epoch is a 2-bit count per group of the rising edges of its hunt bit and of its TU-3
-restarts. A group is also held while it hunts and while the transmit frame and the receive side
-disagree on whether it carries a TU-3, because a change of ``TU3`` reaches the transmit frame at once
-and the receive side only at the next J1. A started tributary goes idle and is sent as TU-AIS when
-its stored break epoch differs or its group is held. A start request carries the break epoch at the
-decode (R2) of the byte that completed its 16 bytes, and it is dropped if that epoch is stale or the
-group is held.
+The break epoch is a 2-bit count per TUG-2 (all seven of a group for a TU-3) of the rising edges of
+the group's hunt bit, of its TU-3 restarts and of the ends of the TUG-2's mode hold. A mode change
+reaches the transmit frame at once and the receive side only at the VC's next J1, so each side's
+type is followed from its own bytes, the transmit requests and the decode (R2), a TU-3 per group and
+TU-11 per TUG-2. A TUG-2 is held while its group hunts and while the two types differ. A started
+tributary goes idle and is sent as TU-AIS when its stored break epoch differs or its TUG-2 is held. A
+start request carries the break epoch at the decode of the byte that completed its 16 bytes, and it
+is dropped if that epoch is stale or the TUG-2 is held. When a hold ends, a restart becomes due for
+every tributary of the TUG-2 (section Hunt), because the hold has idled them, whether the receive side
+took the new type or the register was changed back before the J1.
+
+An ``AU3`` change raises the hunt within two cycles of the write, before the transmit frame's first
+request under the new mapping reaches the read side.
 
 The hold is needed because an address outside the mapping is never read. Its stored epoch can come
-round to the group's again after a multiple of four steps, and only the hold keeps its old ring from
-going out when the address returns.
+round to the TUG-2's again after a multiple of four steps, and only the hold keeps its old ring from
+going out when the address returns. Within the mapping the read side visits every tributary at least
+once a row, and four steps without a visit come only across a hunt or a hold (``RUN`` = 0 is a hunt),
+whose level idles the tributary at its first visit. The transmit epoch is covered the same way.
 
 Justification scanner
 ~~~~~~~~~~~~~~~~~~~~~
@@ -477,7 +485,7 @@ Word formats
 ~~~~~~~~~~~~
 
 Every field has exactly one writer. ``tpp_ptrint`` writes ``ptr`` with a full mask on every receive
-byte in R5, and ``poh`` with a full mask at V2, at V5 or J1 and on an epoch change. The other
+byte in R5, and ``poh`` with a full mask at V2, at V5 or J1 and at a restart. The other
 memories are written field by field with the bit mask.
 
 ``ptr`` (written by ``tpp_ptrint``):
@@ -515,7 +523,7 @@ Bits       Field
 [24:23]    pending REI
 [26:25]    pending increments
 [28:27]    pending decrements
-[30:29]    receive epoch seen
+[30:29]    unused, written 0
 [31]       BIP-2 accumulator valid
 =========  ===========================================================================
 
@@ -624,9 +632,8 @@ Stage    Work
 R0       FIFO pop
 R1       position counters and index decode (mode lookup, tu select) into registers
 R2       ``dec_valid``, ``dec_addr``, ``dec_kind``, ``dec_tu_type`` and ``dec_data`` from
-         registers, ``dec_pos`` (one adder) and ``dec_epoch`` (12:1 multiplexer) combinational,
-         address to ``ptr``, ``poh`` and ``wctx``
-R3       memory access
+         registers, ``dec_pos`` (one adder) combinational, address to ``ptr``, ``poh`` and ``wctx``
+R3       memory access, restart-due and type-change flags looked up
 R4       DOUT valid, pointer interpreter and V5 checks
 R5       registered results, ``ptr`` and ``poh`` write-back, alarm events, write side computes
 R6       ``wctx`` write-back and bank write
@@ -682,10 +689,12 @@ Leaving the hunt:
 - A VC that carries TU-12 or TU-11 needs an H4 in one frame and a consistent H4 in the next. It then
   leaves at the J1 of the next frame whose multiframe phase is 0, so its tributaries resume at V1.
   During this acquisition any break in the H4 sequence restarts the check.
-- On leaving, the 2-bit receive epoch of the VC's group or groups increments. A tributary whose
-  stored epoch in ``poh`` differs restarts at its next V5 or J1 through the start path.
-- The receive epochs are held at 0 while the initialization sweep runs, because the sweep writes
-  epoch 0 into ``poh``. A pointer preload after BIST therefore restarts at the first hunt exit.
+- On leaving, a restart becomes due for every tributary of the VC's group or groups. The pointer
+  interpreter keeps one flag per address, which the tributary's next byte clears, and that byte
+  raises the restart, so the tributary starts again at its next V5 or J1 through the start path. Any
+  number of hunts without a byte of the address leaves one restart due.
+- The flags are cleared while the initialization sweep runs. A pointer preload after BIST therefore
+  restarts at the first hunt exit.
 - From the start of the hunt until that start, the tributaries of the VC are sent as TU-AIS
   (section Start path). The elastic store holds the group for the whole hunt, so no start request
   is taken before the hunt ends.
@@ -778,6 +787,8 @@ Transmit frame sync
   steps at this load only if the cut frame's H4 has gone out.
 - The free-running frame before the first alignment is cut short where word 6 is loaded. An edge
   that happens to come in word 5 of that frame is on time, and the load then continues the count.
+  Any other first alignment steps the transmit epoch at the load, as a realign does, so tributaries
+  that started in the free-running frame restart through their read side.
 - The synchronized edge is expected while the frame counter (stage D0, ahead of the bus by the
   transmit pipeline) is in word 5 of the frame. An alignment can leave the edge on any of that word's
   three ``clk`` cycles, so an edge counts as on time from the last cycle of word 4 to the first cycle
@@ -1258,8 +1269,8 @@ above and covered by the run named in the design review.
 
 - Hunt per VC: each VC-4 or STS-1 hunts on its own, and H4 is required only where TU-12 or TU-11 are
   carried (section Hunt).
-- Restart after a hunt or a J1 or H4 jump: the receive epoch restarts every affected tributary through
-  the start path, with TU-AIS until its start (sections Hunt and Start path).
+- Restart after a hunt or a J1 or H4 jump: every affected tributary restarts through the start path,
+  with TU-AIS until its start (sections Hunt and Start path).
 - TU-3 start queue: TU-3s have their own queue, served first (section Start path).
 - 2-bit transmit epoch: two realigns cannot cancel (section Transmit frame sync).
 
