@@ -1133,8 +1133,14 @@ Grid
   VDD straps cross a macro and carry at least 3 x 6.0 = 18 mA.
 - The Metal5 straps take 2 x 5 / 50 = 20% of the Metal5 area over a macro. The rest is left for the
   receive bus and the other signals that cross the stacks.
-- The Metal5 straps connect to the TopMetal1 straps above them. The electromigration check of the
-  routed design measures every via against its limit.
+- The Metal5 straps connect to the TopMetal1 straps above them only at the four TopMetal1 columns of
+  each net nearest the macro's centre. The IR solver joins a macro's supply pins into one node, so
+  with TopVia1 at every column the core's current toward the west pads crossed the macro and loaded
+  the Via4 arrays beside its outer columns (trial t11). With the outer arrays removed from run s26's
+  routed layout and its sign-off IR analysis solved again, the worst SRAM Via4 array carries 37.8%
+  (VSS) and 51.7% (VDD) of its limit, the worst TopVia1 array 18.9%, and the static drop is 0.992%
+  (VDD) and 0.933% (VSS). No layout built with this grid has been signed off. The
+  electromigration check of the routed design measures every via against its limit.
 
 IR drop
 ~~~~~~~

@@ -94,6 +94,7 @@ if {[llength $sensor_layer] == 1 && $sensor_layer ne "TopMetal1"} {
 }
 
 pdngen
+source flow/pdn_sram_vias.tcl
 
 # CHECKS
 foreach net {VDD VSS} {
