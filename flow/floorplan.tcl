@@ -20,12 +20,6 @@ set core_side [expr {sqrt(($cell_area + $sram_area) / $utilization_target / (1.0
 set core_rows [expr {int(ceil($core_side / $row_height))}]
 set core_height [expr {$core_rows * $row_height}]
 set core_width [expr {round($core_height / 0.48) * 0.48}]
-set measured [expr {($cell_area + $sram_area) / ($core_width * $core_height * (1.0 - $sensor_fraction))}]
-set summary [format "cells %.0f um2, SRAMs %.0f um2, core %.2f x %.2f um, utilization %.2f%%" \
-    $cell_area $sram_area $core_width $core_height [expr {100 * $measured}]]
-puts "FLOORPLAN $summary"
-set report [open $report_dir/floorplan.txt w]
-puts $report $summary
 
 # PAD ORDER
 # West and east run from south to north, south and north from west to east.
@@ -77,10 +71,25 @@ foreach row [array names pad_rows] {
 }
 
 # DIE SIZE
-# The die is sized from the fuller pad row or from the core with its ring, whichever is larger.
+# The die is sized from the fuller pad row or from the core with its ring, whichever is larger. A core that
+# would outgrow the pad row's die by less than 1% of its side is cut to the rows that fit, since the die area
+# is bounded, and its utilization rises by up to two points.
 set io_offset [expr {$bondpad_size + $sealring_offset}]
 set die_from_pads [expr {2 * ($io_offset + $pad_depth) + $row_length}]
-set die_from_core [expr {2 * ($io_offset + $pad_depth + $core_ring_depth) + max($core_width, $core_height)}]
+set ring_margin [expr {2 * ($io_offset + $pad_depth + $core_ring_depth)}]
+set fitting_side [expr {$die_from_pads - $ring_margin}]
+if {max($core_width, $core_height) > $fitting_side && max($core_width, $core_height) < 1.01 * $fitting_side} {
+    set core_rows [expr {int(floor($fitting_side / $row_height))}]
+    set core_height [expr {$core_rows * $row_height}]
+    set core_width [expr {floor($core_height / 0.48) * 0.48}]
+}
+set die_from_core [expr {$ring_margin + max($core_width, $core_height)}]
+set measured [expr {($cell_area + $sram_area) / ($core_width * $core_height * (1.0 - $sensor_fraction))}]
+set summary [format "cells %.0f um2, SRAMs %.0f um2, core %.2f x %.2f um, utilization %.2f%%" \
+    $cell_area $sram_area $core_width $core_height [expr {100 * $measured}]]
+puts "FLOORPLAN $summary"
+set report [open $report_dir/floorplan.txt w]
+puts $report $summary
 set die_side [expr {2 * int(ceil(max($die_from_pads, $die_from_core) / 2.0))}]
 set core_x [expr {round(($die_side - $core_width) / 2 / 0.48) * 0.48}]
 set core_y [expr {round(($die_side - $core_height) / 2 / $row_height) * $row_height}]
