@@ -79,8 +79,8 @@ text = ["default: begin"]
 reason = "the transmit byte map sends kind 0 for payload and 1 to 4 for V1 to V4 (1 to 3 for H1 to H3), so the other codes of the 3-bit kind never reach the read side"
 
 [[coverage.exclude]]
-module = "tpp_posdec"
-text = ["assign dec_epoch = (cur_group < 4'd12)"]
+module = "tpp_estore"
+text = ["dec_break = (dec_addr[8:5] < 4'd12)"]
 reason = "the decoded group is 3 x au plus a TUG-3 or STS-1 index of 0 to 2, at most 11, so the guard against groups 12 to 15 never takes its else arm"
 
 # CROSSINGS
