@@ -622,9 +622,9 @@ Bring-up over SPI
 To change the mapping later, write ``RUN`` = 0, change the mode registers and write ``RUN`` = 1 again.
 Every tributary then restarts after the hunt. A tributary whose type has changed starts in LOP and is
 acquired from its pointers, while one that keeps its type resumes with the pointer it had.
-The mode registers can also be written while running. Only the TUG-2s whose type changes are then
-disturbed, and their tributaries are sent as TU-AIS until they start in the new type after the VC's
-next J1.
+The mode registers can also be written while running. The tributaries of the TUG-2s whose type
+changes are then sent as TU-AIS until they start in the new type, and at the VC's next J1 the VC hunts
+and its other tributaries restart.
 
 
 Sensor and process monitor

@@ -402,7 +402,8 @@ Field notes:
   that AU hunt at once, and a change of TU3_MODE or TU11_MODE takes effect at the VC's next J1
   (design plan, section Hunt). The tributaries of every TUG-2 whose type changes are sent as TU-AIS
   from the write until they start in the new type, and those of a change written back before the J1
-  restart in their old one. Other TUG-2 carry on.
+  restart in their old one. The other tributaries of the VC carry on until that J1, where the VC
+  hunts because its structure has changed, and they then restart.
 - The counters wrap at 256 and are never cleared by a read.
 - MEM writes write the whole word. Reads and writes are taken only while raw access is allowed (see
   Requests that meet).
