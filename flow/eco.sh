@@ -46,11 +46,13 @@ round() {
 }
 
 # Setup, hold and the electrical limits at the slow corner, where setup binds; hold at the fast corner, in
-# function and then in shift mode for the scan inputs; the limits at the fast and typical corners, where the SRAM
-# inputs allow less slew; the slow corner again for what the later rounds cost it.
+# function and then in shift mode for the scan inputs; the limits in shift mode at the slow corner, where a scan
+# net's load counts (s28: a hold buffer's 306 fF toward a flop 730 um away); the limits at the fast and typical
+# corners, where the SRAM inputs allow less slew; the slow corner again for what the later rounds cost it.
 round $slow func "design setup hold"
 round $fast func "design hold"
 round $fast shift "hold"
+round $slow shift "design"
 round $typ func "design"
 round $slow func "design setup hold"
 round $fast func "design hold"
@@ -83,3 +85,7 @@ for corner in $slow $typ $fast; do
         $OPENROAD flow/eco.tcl > $logs/10_check_$corner.log 2>&1 || { tail -20 $logs/10_check_$corner.log; exit 1; }
     grep -h '^ECO' $logs/10_check_$corner.log
 done
+CORNER=$slow MODE=shift REPAIRS=check ROUND=check INPUT_DB=$FLOW_DIR/10_eco.odb OUTPUT_DB=/dev/null \
+    SPEF=$FLOW_DIR/reports/eco_check_$slow.spef $OPENROAD flow/eco.tcl > $logs/10_check_shift_$slow.log 2>&1 \
+    || { tail -20 $logs/10_check_shift_$slow.log; exit 1; }
+grep -h '^ECO' $logs/10_check_shift_$slow.log

@@ -152,18 +152,67 @@ if {$need_design} {
     repair_design -slew_margin $slew_margin -cap_margin 10
     set_case_analysis 0 [get_ports test_mode]
 
+    # FANOUT
+    # The resizer leaves a net over Liberty's fanout limit when the ECO has locked its cells (s28: an inv_1 on the
+    # nine select inputs of the wctx port B address mux). The loads beyond the seven nearest to the driver move to
+    # a buffer at their centre.
+    set serial 0
+    foreach key [dict keys [electrical_misses]] {
+        if {![regexp {^(\S+) \(fanout [0-9]+\)$} $key -> net_name]} continue
+        set net [$block findNet $net_name]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        lassign [[$driver getInst] getLocation] driver_x driver_y
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
+            lassign [[$iterm getInst] getLocation] x y
+            lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] \
+                "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $x $y]
+        }
+        set far [lrange [lsort -integer -index 0 [lsort -index 1 $loads]] 7 end]
+        if {![llength $far]} continue
+        set x [expr {[tcl::mathop::+ {*}[lmap load $far { lindex $load 2 }]] / [llength $far]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap load $far { lindex $load 3 }]] / [llength $far]}]
+        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [lmap load $far { lindex $load 1 }] \
+            -buffer_name eco${round}_fanout_buffer_$serial -net_name eco${round}_fanout_net_$serial \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        incr serial
+    }
+    if {$serial} {
+        estimate_parasitics -placement
+        read_spef $::env(SPEF)
+        puts "ECO $tag $serial nets over the fanout limit split"
+    }
+
     # Slew that a wire's resistance builds up before a far load is left by the resizer where the driver itself
     # is within its limits (s04: 35 SRAM inputs at slow, up to 0.84 ns behind a buf_8 560 um away). Each such
     # load gets a buffer of its own beside it, shared by the loads of one net within 50 um of each other.
+    # A cell output over the slew limit is left by the resizer where no larger cell of its kind exists (s28: o21ai_1
+    # driving SRAM address nets 280 um long). A buffer beside it drives the net's loads, so its far loads need no
+    # buffer of their own.
     set serial 0
     set groups [dict create]
     set drivers {}
-    dict for {name slack} [dict merge $macro_misses [electrical_misses]] {
+    set driven_nets {}
+    set misses_now [dict merge $macro_misses [electrical_misses]]
+    dict for {name slack} $misses_now {
         set pin [get_pins -quiet $name]
-        if {$pin ne "" && [get_property $pin direction] eq "output"} { lappend drivers $name }
+        if {$pin ne "" && [get_property $pin direction] eq "output"} {
+            lappend drivers $name
+            set iterm [$block findITerm $name]
+            if {$iterm ne "NULL" && ![[[$iterm getInst] getMaster] isBlock] && [[$iterm getNet] getSigType] ne "CLOCK"} {
+                lappend driven_nets [[$iterm getNet] getName]
+            }
+        }
+    }
+    dict for {name slack} $misses_now {
+        set pin [get_pins -quiet $name]
         if {$pin eq "" || [get_property $pin direction] ne "input"} continue
         set iterm [$block findITerm $name]
         if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
+        if {[[$iterm getNet] getName] in $driven_nets} continue
         if {[catch {lassign [$iterm getAvgXY] found x y}] || !$found} { lassign [[$iterm getInst] getLocation] x y }
         set net [[$iterm getNet] getName]
         set key "$net [expr {$x / 100000}] [expr {$y / 100000}]"
@@ -180,11 +229,11 @@ if {$need_design} {
     }
     # An SRAM output over its 64 fF limit is one whose register was placed away from the macro's pin edge (s06:
     # bank1 B_DOUT[30], 200 um), and the resizer does not buffer a macro's output. A buffer beside the pin drives
-    # the net's loads instead.
+    # the net's loads instead, and so it does for a cell's output.
     set buffered 0
     foreach name $drivers {
         set iterm [$block findITerm $name]
-        if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock]} continue
+        if {$iterm eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} continue
         set loads [lmap load [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == input"] {
             get_full_name $load
         }]
@@ -199,7 +248,7 @@ if {$need_design} {
     if {$serial} {
         estimate_parasitics -placement
         read_spef $::env(SPEF)
-        puts "ECO $tag [expr {$serial - $buffered}] load buffers at far loads over the slew limit, $buffered at macro outputs"
+        puts "ECO $tag [expr {$serial - $buffered}] load buffers at far loads over the slew limit, $buffered at outputs"
     }
 }
 if {"setup" in $repairs && [sta::time_sta_ui [sta::worst_slack_scene $scene max]] < 0.05} {
