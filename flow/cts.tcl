@@ -80,7 +80,8 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
 # The tree builder hangs a few registers and leaf buffers straight on an upper-level buffer far away: in r08
 # clkbuf_7_118_0 drove three registers 530 um off, with 0.27 ns of slew at their clock pins at the typical corner,
 # where sign-off allows 150 ps. A clock net with a register or macro clock pin more than 200 um from its driver
-# gets a buffer at the centre of its loads.
+# gets a buffer at the centre of those pins, which then drives them alone. Centred on all the loads, it stayed
+# beside the leaf buffers of its net (s28: two registers 250 and 480 um from it, 154 ps at typical).
 proc clock_output {inst} {
     set master [[$inst getMaster] getName]
     if {[string match sg13g2_buf_* $master]} { return X }
@@ -120,6 +121,7 @@ while {[llength $pending]} {
 set serial 0
 foreach entry $long_nets {
     lassign $entry net loads reach
+    set loads [lmap iterm $loads { if {[clock_output [$iterm getInst]] ne ""} continue; set iterm }]
     set xs [lmap iterm $loads { lindex [location_um [$iterm getInst]] 0 }]
     set ys [lmap iterm $loads { lindex [location_um [$iterm getInst]] 1 }]
     set centre [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
