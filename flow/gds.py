@@ -124,6 +124,23 @@ def finish(in_file, out_file):
     top.shapes(layout.layer(*GATPOLY_FILL)).insert(gatpoly)
     print(f"GDS {activ.count()} fill tiles, Activ {100 * activ.area() / die.area():.1f}% and "
           f"GatPoly {100 * gatpoly.area() / die.area():.1f}% of the die")
+
+    # Activ alone fills what the tiles leave, in squares of 2, 1.4 and 1 um (AFil.a1 asks 1 um) at least 0.45 um
+    # from other fill, placed by KLayout's region fill. In s28 the 800 um window over the east SRAMs and the east
+    # pads reached 24.66% Activ with the tiles alone, against the 25% of AFil.g2. The cells' names mark them as fill
+    # for the metal fill below.
+    room = (free - (activ.sized(450) + gatpoly.sized(450))).merged().sized(225) & free
+    squares = 0
+    for piece in (2000, 1400, 1000):
+        cell = layout.create_cell(f"ACTIV{piece}_FILL_CELL")
+        cell.shapes(layout.layer(*ACTIV_FILL)).insert(db.Box(225, 225, 225 + piece, 225 + piece))
+        left = db.Region()
+        top.fill_region(room, cell.cell_index(), db.Box(0, 0, piece + 450, piece + 450), None, left,
+                        db.Vector(0, 0), None)
+        squares += sum(max(instance.na, 1) * max(instance.nb, 1) * piece * piece for instance in top.each_inst()
+                       if instance.cell.cell_index() == cell.cell_index())
+        room = left
+    print(f"GDS Activ squares in the tiles' gaps: {squares / 1e6:.0f} um2, {100 * squares / die.area():.2f}% of the die")
     metal_fill(layout, top, die)
     options = db.SaveLayoutOptions()
     options.write_context_info = False
