@@ -51,7 +51,8 @@ simulation.
    * - ``test=txfs``
      - ``tx_fs`` dithering by one cycle, then steps of 7 and -5 words that give two realigns three
        frames apart, TXFS_MOVED, and H4 on every frame through both realigns. The first alignment
-       cuts the free-running frame in row 5 after its H4, the aligned edge is put on the first and on
+       cuts the fourth free-running frame in row 5 after its H4, while about 270 tributaries run in
+       it, which must restart with an NDF; the aligned edge is put on the first and on
        the last ``clk`` cycle of word 5 and dithered one cycle outward three times (no realign), and a
        move of 2,719 words cuts a frame right after its first H4 word. A monitor at the pins checks
        that every H4 of VC 0 is one more than the last
@@ -68,18 +69,24 @@ simulation.
      - twelve TU-3: three hunts, BIST, a locked preload and RUN = 1, after which every TU-3 must start;
        then group 0 changed from a TU-3 to seven TUG-2 of TU-12, whose TU-12 at the old address must be
        acquired from LOP; then eight alternating new pointers on one TU-3 and one new pointer and seven
-       invalid words on another, which must each enter LOP at the eighth frame with ``irq_n`` low
+       invalid words on another, which must each enter LOP at the eighth frame with ``irq_n`` low;
+       then, with RUN = 1, TU3_MODE cleared for one TU-3 and written back 27.8 us later, after which it
+       must start again within two frames, and set for a group of TU-12 and cleared again, after which
+       every TU-12 of the group must restart once
    * - ``test=epoch``
      - four AU-4 of TU-12 at one pointer and phase; groups 0, 3, 6 and 9 carry a TU-3 with 0 to 3
        NDFs and then TU-12 again, which must send TU-AIS until their new start (one group's break
        count is then a multiple of four); then an NDF to every TU-12 in one multiframe and
        ``RX_RESET`` committed on the ``clk`` edge that loads a word holding fresh 16th ring bytes, after
-       which no tributary may start before the hunt ends
+       which no tributary may start before the hunt ends; then RUN = 0 committed 1.5 us after each of
+       three hunt exits of AU 0, after which every tributary must start after the fourth exit
    * - ``test=fill``
      - 10 TU-3, 21 TU-12 and 28 TU-11 with one 120 us stop of ``rx_clk``: every ring must run empty
        once, send TU-AIS, restart with an NDF and carry correct bytes after. The model fails any byte
        sent before it was received, and in every run any justification within three pointer frames of
-       the last NDF or justification
+       the last NDF or justification. Then, with RUN = 1, one TUG-2 goes from TU-12 to TU-11 and
+       another from TU-11 to TU-12, which must send only TU-AIS until each new tributary starts with
+       an NDF
 
 Sign-off checks are named by their group (timing, layout, decks), and flow reports by their stage.
 
@@ -207,11 +214,12 @@ Second review
        alarm. Old ring bytes went out as live traffic during the hunt. An upstream protection switch
        that moves J1 but keeps the TU pointers did the same without a hunt.
      - high
-     - A 2-bit receive epoch per group increments when the group leaves the hunt, and a J1 or H4
-       phase jump starts a hunt. A tributary whose stored epoch differs restarts through the start
+     - A restart becomes due for every tributary of a group when the group leaves the hunt, one flag
+       per address, and a J1 or H4 phase jump starts a hunt. The tributary restarts through the start
        path at its next V5 or J1, and is sent as TU-AIS from the break until that start.
      - ``test=rxerr`` (J1 move on one STS-1, H4 out of sequence, a missing C1/J0, global breaks),
-       ``test=startq`` and ``test=spi`` (line stopped)
+       ``test=startq``, ``test=spi`` (line stopped) and ``test=epoch`` (three halts right after hunt
+       exits)
    * - R2-2
      - Leaving the hunt needed H4 and V1, which TU-3 traffic does not give, and one hunt for the whole
        decoder blocked or mis-phased the other VCs.
