@@ -1103,19 +1103,16 @@ TopMetal2     16 mA/um          9.6 mA/um      57.6 mA for a 6 um strap, 48 mA f
 The electromigration check of the routed design reads the limits in the same way. It takes each via
 array's cut area from the via definition that the layout uses and prints the reading with its table.
 
-The via arrays over the SRAMs set the width of the SRAM straps. Run s24, with 2.5 um straps and 45
-cuts on a 4.42 um pin, carried up to 0.607 mA (VSS) and 0.529 mA (VDD) at 1.25 times the workload in
-one Via4 array next to a TopMetal1 strap, 93% and 81% of its limit. A 5 um strap puts 90 cuts on a
-4.42 um pin and 60 on a 2.81 um pin, twice the cuts of a 2.5 um strap. Run s26 measured the 5 um
-straps: 1.353 mA (VSS) and 0.809 mA (VDD) in the worst Via4 arrays, 104% and 62% of their limit, on the
-westmost SRAM beside the west supply pads. The worst array lies 7 um from the TopVia1 array that feeds
-its strap from the westmost TopMetal1 strap, and the macro's VSS pin carries 1.086 mA along its length
-there. The wider straps drew more current through that array, not less. In the IR solver's model a
-macro's pins are joined at its centre, and most of that current is the core's, crossing the macro
-toward the west pads (trial t11: the macro's own current alone puts 13.4% on the array). The rail via
-stacks (14 cuts) reach 59.7%, and the TopVia1 arrays over the SRAMs (30 cuts) 27%.
-The worst Via4 arrays miss the 60% bar, which stays open until the grid keeps the pads' current off the
-macro's pins.
+The via arrays over the SRAMs and the rails' via stacks carry the largest share of their limits. The
+IR solver joins a macro's supply pins at its centre, so current that enters the Metal5 straps over a
+macro at one TopMetal1 column could cross the macro on its pins and leave at another, and the Via4
+arrays beside the outer columns would carry it as well as the macro's own current. The Metal5 straps
+therefore meet TopMetal1 only at the four columns of each net nearest the macro's centre (section Grid).
+A rail's via stack carries the current of the cells along the rail on either side of its TopMetal1
+strap, up to half the 75.6 um pitch each way, so a dense cluster of busy cells loads the stacks beside
+it. At 1.25 times the workload the worst SRAM Via4 array is under 60% and the worst TopVia1 array at
+21.6%, while three VSS rail stacks beside the wctx address drivers carry 0.163 mA, 80.6% of their
+limit (run s32). The rail stacks miss the 60% bar, and the item stays open.
 
 Grid
 ~~~~
@@ -1146,12 +1143,8 @@ Grid
 - The Metal5 straps take 2 x 5 / 50 = 20% of the Metal5 area over a macro. The rest is left for the
   receive bus and the other signals that cross the stacks.
 - The Metal5 straps connect to the TopMetal1 straps above them only at the four TopMetal1 columns of
-  each net nearest the macro's centre. The IR solver joins a macro's supply pins into one node, so
-  with TopVia1 at every column the core's current toward the west pads crossed the macro and loaded
-  the Via4 arrays beside its outer columns (trial t11). With the outer arrays removed from run s26's
-  routed layout and its sign-off IR analysis solved again, the worst SRAM Via4 array carries 37.8%
-  (VSS) and 51.7% (VDD) of its limit, the worst TopVia1 array 18.9%, and the static drop is 0.992%
-  (VDD) and 0.933% (VSS). No layout built with this grid has been signed off. The
+  each net nearest the macro's centre, which keeps the core's current off the macro's pins (section DC
+  limits). pdngen places TopVia1 at every crossing, and a step after it removes the others. The
   electromigration check of the routed design measures every via against its limit.
 
 IR drop

@@ -613,3 +613,81 @@ whose commit cannot be established, and its record column then says what is know
      - not read
      - not read
      - ``t11_via4_pass_through.rst``
+   * - t12
+     - 723f8c8, clean clone, ``make place THREADS=4`` (scratch)
+     - global placement; stopped for the RTL's second version
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - 35,516
+     - not read
+     - not read
+     - ``s32_signoff.rst``
+   * - t13
+     - the RTL of f5eb746 in a scratch work tree, ``make synth THREADS=4`` (later also its floorplan,
+       for the core's fit in the die)
+     - synthesis and floorplan (scratch)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - 33,860
+     - not read
+     - 53.14 (floorplan)
+     - ``s32_signoff.rst``
+   * - s28
+     - 8a632d5, then 731491e (started again under the same name); clean clone, empty build folder,
+       ``make signoff THREADS=6 SIGNOFF_FLAGS=--record``
+     - at 8a632d5 stopped at routing (die 2,952 um); at 731491e sign-off, every check: SIGNOFF FAIL
+       (electrical, clocks, coverage, drc); own ir_em FAIL (rail via stacks 75.6%)
+     - 0.100
+     - 0.000
+     - 0.174 (slow), 0.052 (fast); shift 0.052 (fast)
+     - 0
+     - 0 (router); 1 deck marker (AFil.g2)
+     - 33,898
+     - 894,782
+     - 62.19
+     - ``s32_signoff.rst``
+   * - s29
+     - 8a632d5, then 731491e; clean clone, empty build folder, ``make signoff THREADS=6 ROUTE_SEED=1
+       SIGNOFF_FLAGS=--record``
+     - at 8a632d5 stopped at routing; at 731491e stopped in the ECO (round 8)
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 (router); not run
+     - 33,898
+     - not read
+     - not read
+     - ``s32_signoff.rst``
+   * - s30
+     - 2cbf856, clean clone, empty build folder, ``make signoff THREADS=10 SIGNOFF_FLAGS=--record``
+     - every stage; sign-off stopped during DRC once the density deck had shown AFil.g2 at 24.661%
+     - 0.064 (ECO check)
+     - 0.000
+     - 0.147 (slow), 0.051 (fast) (ECO check)
+     - 0
+     - 0 (router); 1 deck marker (AFil.g2)
+     - 33,898
+     - 895,321
+     - 62.20
+     - ``s32_signoff.rst``
+   * - s32
+     - 6fac7fe, clean clone, empty HOME, s30's ``build/flow`` copied in, ``make signoff THREADS=10
+       SIGNOFF_FLAGS=--record`` (the GDS stage and every check run again)
+     - sign-off, every check: SIGNOFF PASS; every own check passes but ir_em (rail via stacks 80.6%,
+       pending)
+     - 0.064
+     - 0.000
+     - 0.147 (slow), 0.051 (fast); shift 0.051 (fast)
+     - 0
+     - 0 (router); 0 deck markers
+     - 33,898
+     - 895,321
+     - 62.20
+     - ``s32_signoff.rst``

@@ -11,68 +11,67 @@ memory BIST.
 
 ![Routed layout](runs/layout.png)
 
-**Status: release 1.4; the sign-off command passes, one project check is open.** Run s26 built the
-chip from a clean clone of commit 35fa9b8 with an empty build folder in one uninterrupted `make signoff`:
-the sign-off command gives SIGNOFF PASS (28 checks passed, none failed), and every project check passes
-but the supply electromigration check, which fails at three Via4 arrays over the westmost SRAM (104% and
-62% of the DC limit read per um2 of cut area, against 60%). That item stands in `signoff/pending`, and
-`make signoff` therefore exits with an error. Run s27 built a second layout of the same commit
-(`ROUTE_SEED=1`) the same way, with the same result. The release bars were not run on s26.
+**Status: release 1.5; the sign-off command passes, one project check is open.** Run s32 gives SIGNOFF
+PASS (28 checks passed, none failed) on the layout of commit 6fac7fe, and every project check passes but
+the supply electromigration check, which fails at three via stacks of the Metal1 rails (80.6% of the DC
+limit read per um2 of cut area, against 60%). That item stands in `signoff/pending`, and `make signoff`
+therefore exits with an error. s32 ran `make signoff` in a clean clone of 6fac7fe with an empty HOME and
+with the stage results of run s30 (commit 2cbf856, a clean clone with an empty build folder) copied in:
+the two commits differ only in the GDS stage's script among the stages' inputs, so s32 rebuilt the GDS
+and ran every check. No second layout of the commit was built, and the release bars were not run.
 
-Release 1.4 mends nine defects of release 1.3.2 at the pins (pointer interpretation, the elastic
-store's starts and breaks, the read side, justification spacing and transmit frame sync), each with a
-bench test that fails before the mend, and reads the via cut layers per um2 of cut area as the design
-plan does. Commits after 35fa9b8 change the bench (one test placed to the clock cycle), the documents,
-the pending list and the run records, none of which a stage of the flow reads. The bench, gate-level
-simulation, coverage and mutant checks of commit 05f7c64, whose bench and model are the released ones,
-passed on s26's build. `runs/release_1.4.rst` gives the release notes and `runs/s26_signoff.rst` the
-record; `runs/release_1.3.2.rst` to `runs/release_1.0.rst` describe the earlier releases (runs s24,
+Release 1.5 mends four defects of release 1.4 at the pins (a first `tx_fs` alignment after tributaries
+have started, mode changes while running and written back before the J1, and hunt exits with `RUN`
+written 0 right after them), each with a bench test that fails before the mend. The grid keeps the
+TopVia1 arrays over each SRAM only at the four TopMetal1 columns nearest its centre, which brings the
+SRAM Via4 arrays under 60%. The first full build showed four things that the flow had not met, each
+mended in the flow: a larger core that outgrew the die, ECO rounds that could not clear a weak driver's
+slew, a clock buffer placed away from the registers it was added for, and an Activ density window under
+25%. `runs/release_1.5.rst` gives the release notes and `runs/s32_signoff.rst` the record of runs s28
+to s32; `runs/release_1.4.rst` to `runs/release_1.0.rst` describe the earlier releases (runs s26, s24,
 s20, s14, s11, s08, s05).
 
 Rebuilt elsewhere, the same commit gives the same layout: the flow orders nothing by memory address
-(`runs/t09_machine_parting.rst`). s26 and s27 were built on a machine that had not built this design
-before, from the committed files alone.
+(`runs/t09_machine_parting.rst`), and s28 at 6 threads and s30 at 10 threads gave the same digests through
+the placement stage.
 
 ## Targets and results
 
-Figures are from run s26 unless the row says otherwise; `runs/` describes each run. s26 is the layout
-of commit 35fa9b8, built from a clean clone with an empty build folder and signed off in the same
-invocation with `make signoff THREADS=8 SIGNOFF_FLAGS=--record` (the figures are in `runs/signoff.csv`;
-the record is `runs/s26_signoff.rst`). s27 is a second layout of the same commit (`ROUTE_SEED=1`),
-built and signed off the same way; its figures are in the record.
+Figures are from run s32 unless the row says otherwise; `runs/` describes each run. s32 is the layout of
+commit 6fac7fe, signed off with `make signoff THREADS=10 SIGNOFF_FLAGS=--record` (the figures are in
+`runs/signoff.csv`; the record is `runs/s32_signoff.rst`); its stages through `final` were built by
+s30 from a clean clone of 2cbf856 with an empty build folder, and its GDS by s32.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; the second layout s27 SIGNOFF PASS, 28 checks passed; release bars not run | s26, s27 |
-| cells (synthesized, ALARM_BITS = 5) | at most 54,000 | 30,413 at sign-off (6,656 registers); 45,850 placed with tree, repair, hold, tie and diode cells | s26 |
-| die area | at most 8,702,500 um2 | 8,702,500 um2 (2,950 um square) | s26 |
-| utilization at the floorplan | 53% | 52.96% | s26 (own check) |
-| throughput, core cycles per received word | at most 3.0 | 2.9993, no word lost | s26 |
-| setup at slow 1.08 V 125 C, routed, sign-off parasitics | >= 0 | +0.061 ns (func and bist), shift +1.196 ns; s27 +0.063 ns | s26, s27 |
-| hold at slow, typical and fast, routed | >= 0 | +0.248, +0.156, +0.048 ns (func and bist); shift +0.094 ns (fast); s27 fast +0.051 ns | s26, s27 |
-| slew, capacitance, fanout at every corner | within limits | no pin over a limit | s26, s27 |
-| clock insertion from the pad / skew, slow | < 3.5 ns / < 0.6 ns | 2.944 to 3.282 ns / 0.339 ns; s27 2.942 to 3.283 ns / 0.340 ns | s26, s27 (own check) |
-| clock-pin slew at typical | at most 150 ps | 96 ps | s26 |
-| signal wiring on TopMetal1 / TopMetal2 | 0 um | 0 um / 0 um (Metal2 to Metal5 only) | s26 |
-| antenna, DRC, LVS | clean | 0 nets, 0 markers, match | s26, s27 |
-| power at the workload | reported | 120.4 mW (core 96.7 mW, pads 23.7 mW) | s26 |
-| static IR drop at 1.25 x peak | < 2% per rail | VDD 0.919%, VSS 0.872% | s26 (own check) |
-| supply current density at 1.25 x peak | < 60% of the LEF DC limit, cut layers per um2 of cut area | **not met**: 104.1% (VSS) and 62.3% (VDD) in three Via4 arrays over the westmost SRAM; every other class under 60% (rail via stacks 59.7%); pending | s26, s27 (own check) |
-| clock trunk at double width and spacing | every trunk segment | 0 of 3,988 segments and 0 of 2,318 patches under double width or double spacing; s27 0 of 3,999 and 0 of 2,313 | s26, s27 (own check) |
-| clock trunk charging current | < 60% of the DC limit at its width | at most 5.0% | s26 (own check) |
-| scan shift through all 8 chains, final netlist | pass | pass | s26, s27 (own check) |
-| four-state reset simulation | no unknown control output | pass | s26, s27 (own check) |
-| memory BIST on the final netlist, a planted fault per macro | each macro flags its own bit | clean run passes; each of the 13 runs flags exactly its own bit | s26, s27 (own check) |
-| mutants caught | 85% of 30, 70% of 20 in control | 100% (30 of 30), 100% (20 of 20) | s26 |
-| line and branch coverage | 90% | 99.8% and 99.8% | s26 |
+| sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; release bars not run | s32 |
+| cells (synthesized, ALARM_BITS = 5) | at most 54,000 | 33,898 at sign-off (7,167 registers); 49,826 placed with tree, repair, hold, tie and diode cells | s32 |
+| die area | at most 8,702,500 um2 | 8,702,500 um2 (2,950 um square) | s32 |
+| utilization at the floorplan | 53% | 53.14% | s32 (own check) |
+| throughput, core cycles per received word | at most 3.0 | 2.9993, no word lost | s32 |
+| setup at slow 1.08 V 125 C, routed, sign-off parasitics | >= 0 | +0.064 ns (func and bist), shift +1.986 ns | s32 |
+| hold at slow, typical and fast, routed | >= 0 | +0.147, +0.090, +0.051 ns (func and bist); shift +0.051 ns (fast) | s32 |
+| slew, capacitance, fanout at every corner | within limits | no pin over a limit | s32 |
+| clock insertion from the pad / skew, slow | < 3.5 ns / < 0.6 ns | 2.781 to 3.167 ns / 0.386 ns | s32 (own check) |
+| clock-pin slew at typical | at most 150 ps | every clock pin within it (sign-off clocks check, 27 of 27) | s32 |
+| signal wiring on TopMetal1 / TopMetal2 | 0 um | 0 um / 0 um (Metal2 to Metal5 only) | s32 |
+| antenna, DRC, LVS | clean | 0 nets, 0 markers, match | s32 |
+| power at the workload | reported | 126.6 mW (core 102.9 mW, pads 23.7 mW) | s32 |
+| static IR drop at 1.25 x peak | < 2% per rail | VDD 1.019%, VSS 0.903% | s32 (own check) |
+| supply current density at 1.25 x peak | < 60% of the LEF DC limit, cut layers per um2 of cut area | **not met**: 80.6% (VSS) in three via stacks of the Metal1 rails; VDD's worst stack 59.3%, the SRAM Via4 arrays under 60%, TopVia1 21.6%; pending | s32 (own check) |
+| clock trunk at double width and spacing | every trunk segment | 0 of 4,425 segments and 0 of 2,393 patches under double width or double spacing | s32 (own check) |
+| clock trunk charging current | < 60% of the DC limit at its width | at most 5.8% | s32 (own check) |
+| scan shift through all 8 chains, final netlist | pass | pass | s32 (own check) |
+| four-state reset simulation | no unknown control output | pass | s32 (own check) |
+| memory BIST on the final netlist, a planted fault per macro | each macro flags its own bit | clean run passes; each of the 13 runs flags exactly its own bit | s32 (own check) |
+| mutants caught | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 100% (20 of 20) | s32 |
+| line and branch coverage | 90% | 99.9% and 99.8% | s32 |
 
-The flow's routed timing agreed with sign-off's to 0.1 ps on the 20 worst setup and hold endpoints of
-s03 and s05 (`runs/r09_timing_correlation.rst`, `runs/s05/worst_paths.txt`), and the ECO's closing check
-gave the same setup, hold and electrical misses as sign-off in s06, s08, s11, s14, s20, s24, s26 and s27
-(s26: +0.061 ns setup, +0.048 ns fast hold, no miss, in both; s27: +0.063 and +0.051 ns). In s25 it gave
-the same setup and no miss, but fast hold +0.003 ns against sign-off's +0.026 ns, a difference that was
-not looked into. The clock-tree stage predicted routed setup to 35 ps in
-s04 and s05.
+The ECO's closing check gave the same setup, hold and electrical figures as sign-off in s32 (+0.064 ns
+setup, +0.051 ns fast hold, no miss), as it did in s06, s08, s11, s14, s20, s24, s26 and s27. In s25 it
+gave the same setup and no miss, but fast hold +0.003 ns against sign-off's +0.026 ns, a difference that
+was not looked into. The flow's routed timing agreed with sign-off's to 0.1 ps on the 20 worst setup and
+hold endpoints of s03 and s05 (`runs/r09_timing_correlation.rst`, `runs/s05/worst_paths.txt`).
 
 ## Building and testing
 
@@ -115,7 +114,8 @@ every stage. On this machine, builds with different memory layouts gave the same
 end of the ECO (run s17), and builds at 6 and 8 threads the same through routing (s15, s16); a
 processor of another model has not been tried. Should a rebuild still differ, the first differing
 digest names the stage, and the sign-off command's `record` check fails for the figures that differ.
-Whether the rest then closes depends on the layout. On release 1.4's commit both layouts that were
+Whether the rest then closes depends on the layout. On release 1.5's commit the one layout built passed
+every check but the supply EM one (s30 and s32); on release 1.4's both layouts that were
 tried passed every check but the supply EM one (s26, and s27 with `ROUTE_SEED=1`); on release 1.3.2's
 both closed (s24, s25); on release 1.3.1's, the second layout (s21) stopped at
 the ECO's trunk step. Should the trunk step keep a piece narrow on another layout, the ECO stops right
@@ -147,8 +147,9 @@ pad fillers, corners, antenna diodes).
 `make signoff` also writes the hand-over reports: the IR and electromigration table by class at 1.25 times
 the peak workload (`build/own/ir_em/`), the clock-trunk current table (`build/own/clock_trunk.txt`) and
 the memory BIST simulation of the final netlist with a fault planted in each macro in turn
-(`build/own/mbist/`). Excerpts of s26's are in `runs/s26/`, with its worst setup and hold paths
-(`runs/worst_paths.py`) and its stage digests (of the second layout s27's in `runs/s27/`; of s24's and
+(`build/own/mbist/`). Excerpts of s32's are in `runs/s32/`, with its worst setup and hold paths
+(`runs/worst_paths.py`) and its stage digests (of s26's and s27's, release 1.4, in `runs/s26/` and
+`runs/s27/`; of s24's and
 s25's, release 1.3.2, in `runs/s24/` and `runs/s25/`; of s20's,
 s14's, s11's, s08's and s05's, releases 1.3.1 to 1.0, in `runs/s20/`, `runs/s14/`, `runs/s11/`,
 `runs/s08/` and `runs/s05/`; of s21's in `runs/s21/`).
@@ -171,44 +172,35 @@ s14's, s11's, s08's and s05's, releases 1.3.1 to 1.0, in `runs/s20/`, `runs/s14/
 
 ## Open items
 
-Closed in s26 (release 1.4): every check of the sign-off command (function, coverage, mutants,
+Closed in s32 (release 1.5): every check of the sign-off command (function, coverage, mutants,
 gate-level simulation, equivalence, crossings, constraints and exceptions, setup and hold in every mode
 and corner, electrical limits, clocks, placement, routing, antennas, power grid, power and IR drop, DRC,
 LVS, goals), scan shift, reset, memory BIST, clock insertion and skew, utilization, throughput, static IR
-drop and the clock trunk at double width and double spacing, on both layouts tried (s26, and s27 with
-`ROUTE_SEED=1`). The nine defects of release 1.3.2 named in `runs/s26_signoff.rst` are mended, each
-with a bench test that fails on the earlier RTL. Two layouts of the commit were tried; that the flow
-closes on every layout is not shown, and the trunk step can still keep a piece narrow on another (see
-below), where the ECO stops.
+drop and the clock trunk at double width and double spacing. The four defects of release 1.4 named in
+`runs/s32_signoff.rst` are mended, each with a bench test that fails on the earlier RTL. One layout of
+the commit was built; that the flow closes on every layout is not shown, and the trunk step can still
+keep a piece narrow on another (see below), where the ECO stops.
 
 Open:
 
-- Supply electromigration, in `signoff/pending`: read per um2 of cut area, as the design plan reads
-  the cut layers, three Via4 arrays over the westmost SRAM carry 104.1% (VSS) and 62.3% (VDD) of their
-  DC limit at 1.25 times the workload, against 60% (s26; s27 the same). Release 1.3.2's layout was at
-  93% and 81% under the same reading, which its check did not apply (it gave each cut the whole LEF
-  value and reported 25.2%). One attempt was made, 5 um straps with twice the cuts on every array
-  over the SRAMs, and it raised the worst array's current from 0.607 mA to 1.353 mA. The rail via
-  stacks stand at 59.7%. Trial t11 solved s26's IR network again: the solver joins each macro's pins at
-  its centre, and about 1.18 mA of the worst array's 1.354 mA is the core's current crossing the macro
-  toward the west supply pads. On that network, keeping the TopVia1 cuts over each macro only at the
-  four TopMetal1 columns nearest its centre gave 37.8% (VSS) and 51.2% (VDD); it has not been built
-  (`runs/t11_via4_pass_through.rst`).
-- The release bars (`signoff run --release`) were not run on s26.
-- A first `tx_fs` alignment after tributaries have started (below).
+- Supply electromigration, in `signoff/pending`: read per um2 of cut area, as the design plan reads the
+  cut layers, three VSS via stacks of the Metal1 rails at (901.9, 1489.1) um, beside the cluster of wctx
+  address drivers and the ECO's buffers for them, carry 0.163 mA at 1.25 times the workload, 80.6% of
+  their limit, against 60% (s32; s28 75.6% at the same place). Two attempts were made. The first, 5 um
+  SRAM straps (s26), raised the worst SRAM Via4 array to 104.1%, since the IR solver joins a macro's
+  pins at its centre and the core's current crossed the macro (trial t11,
+  `runs/t11_via4_pass_through.rst`). The second keeps TopVia1 over each SRAM only at the four TopMetal1
+  columns nearest its centre (s32), and the SRAM arrays are now under 60%, the worst TopVia1 array at
+  21.6%. The rail stacks stood at 59.7% in s26 and rose with the denser placement of this release.
+- The release bars (`signoff run --release`) were not run on s32.
 
-The synthesized design has about 30,400 cells, not the 31,000 first planned: ALARM_BITS is 5, the value
-nearest 31,000 within 3 to 5, and no function was added to reach a size.
+The synthesized design has 33,898 cells (s32). ALARM_BITS was set to 5 after the first synthesis as the
+value nearest 31,000 within 3 to 5. The mends since have added about 3,500 cells, mostly the restart flag
+of every tributary and the per-TUG-2 hold state of release 1.5; at 4 the count would come nearer 31,000,
+but that would remove the NDF alarm kind from the register map, and no function is cut to reach a size.
 
 Known weaknesses, found by the bench, the mutant analysis or by reading:
 
-- A first `tx_fs` alignment that comes after tributaries have started cuts the free-running frame
-  without stepping the transmit epoch, so their transmitted pointers change without an NDF. The bench
-  shows it with the first edge placed three frames after reset (cycle 52,741 of the txfs run), on this
-  release's RTL, and the earlier releases' first-alignment load is the same. The integration notes ask for `tx_fs` before `RUN` = 1, which
-  avoids it. A mend (the epoch steps at the first alignment's load unless the edge came on time) passed
-  every bench run with that edge added, but it changes the RTL after this release's layout was built, so
-  it is not in this release. The bench does not check the first aligned frame, which has no C1/J0.
 - The read side never reads an uncommitted ring word of a TU-3 (each group's next write word is followed
   from the bank writes). For a TU-12 or TU-11 the guard rests on timing: the scanner reports a low ring at
   a fill of 8 or less once no payload byte has arrived for 1,024 cycles, and it visited each tributary
@@ -217,20 +209,26 @@ Known weaknesses, found by the bench, the mutant analysis or by reading:
 - With three pointer frames between justifications, a receive side that justifies in consecutive
   multiframes (the paths run's stimulus) moves faster than the transmit pointer may follow, and the fill
   then settles near 9 to 13 instead of 16.
-- The receive epochs are held at 0 during the initialization sweep, and a group's tributaries are held
-  idle while it hunts, but the 2-bit epochs still count. `RUN` toggled four times, each within about one
-  row of a hunt exit so that an address receives no byte in between, could make an epoch alias. No bench
-  run drives that.
-- Mode registers written while `RUN` = 1: a `TU3_MODE` change holds the group until the next J1, but a
-  `TU11_MODE` change is not held before the next J1, an `AU_MODE` change leaves a few cycles before its
-  hunt rises, and modes changed and changed back within one frame leave the idled tributaries at TU-AIS
-  until their next restart. The integration notes' procedure (`RUN` = 0, the modes, `RUN` = 1) avoids
-  all three.
 - Cases the bench does not drive: a LOP from eight new or invalid pointers on a TU-12 or TU-11 (the
   pointer run uses TU-3s, and the interpreter's rule does not depend on the type); a type change through
-  `TU11_MODE` or `AU_MODE`, and a retyped tributary whose old TU-3 pointer was above 139; a realign cut
-  between words 2,720 and 3,238 other than the first alignment near word 2,990. The H4 monitor at the pins
-  follows VC 0, and the model checks the other VCs' H4.
+  `AU_MODE`, while running or not, and a retyped tributary whose old TU-3 pointer was above 139; a realign
+  cut between words 2,720 and 3,238 other than the first alignment near word 3,000; a first alignment whose
+  edge falls in word 5 of the free-running frame (its branch is the one line of `rtl/tpp_txasm_frame.sv` that
+  coverage leaves); a mode change at a J1 while the VC already hunts. The H4 monitor at the pins follows VC
+  0, and the model checks the other VCs' H4.
+- The live mode-change tests use one placement of each write, away from the VC's J1, so a write that
+  meets a J1 is not tested. The restart flags that the end of a mode hold sets are tested through the
+  pointer and fill runs, and the hunt-exit flags through the epoch run's three halts; the halts are placed
+  from the bench's model of the hunt rule and cannot be seen at the pins within 1.5 us.
+- A mode register changed and changed back within a few cycles lets the transmit frame send about five
+  cycles of requests under the intermediate mapping after the hold has ended. Those tributaries are idle
+  or stale by their break epoch, unless an address outside the mapping has come round to its TUG-2's
+  epoch after four steps without a visit, and then send TU-AIS.
+- Mutant survivor 9 of the sign-off draw (`u_core.u_estore.hunt_q[10]` inverted in the break epoch's
+  rising-edge term) makes group 10's break epoch step in every hunting cycle but the first. The hunt's
+  hold drops every start request and idles every started tributary of the group at its first visit, and
+  every hunt outlasts a visit, so the difference does not reach the pins, and no bench test could be found
+  that tells the two apart.
 - Between a hunt exit and the first byte of a retyped address, the scanner still reads that address's
   old `ptr` state. The address is idle then and is sent as TU-AIS.
 - The epoch run places its `RX_RESET` commit on the clock edge that loads a chosen receive word, from the
@@ -239,17 +237,17 @@ Known weaknesses, found by the bench, the mutant analysis or by reading:
   word holds 16th ring bytes, but the commit edge cannot be seen at the pins.
 - The model's TU-3 justification spacing counts a cut frame as a frame once its H4 has gone out, as the
   multiframe phase does.
-- The bench's twelve runs take about 50 s in all (the sign-off command notes runs over 40 s as slowing
+- The bench's twelve runs take about 60 s in all (the sign-off command notes runs over 40 s as slowing
   gate-level simulation and mutants).
 - The transmit checker checks content and pointer rules, not a fixed pointer value, since the
   specification leaves start time and justification timing to the implementation within those rules.
 - The sensor's views are estimates, and the sensor has no layout of its own.
-- The trunk clearance at the start of the ECO still moves 1,833 cells by a site or two and routes 4,644
-  nets again (s26; 2,114 and 5,282 in s27, 2,086 and 5,114 in s24), so the ECO's first round starts from
-  a database that differs from the routed one: in s26 setup went from -0.195 ns after routing to -0.287
-  ns there, in s27 from +0.028 to +0.067 ns, in s24 from +0.014 to +0.021 ns, until that round's repair.
-- Hold at fast is +0.048 ns at a removal check of a transmit-clock register (s26; +0.051 ns in s27,
-  +0.021 ns at an SRAM data input in s24). An ECO round starts repairing only for a miss
+- The trunk clearance at the start of the ECO still moves 2,042 cells by a site or two and routes 5,349
+  nets again (s30; 1,833 and 4,644 in s26, 2,114 and 5,282 in s27), so the ECO's first round starts from
+  a database that differs from the routed one: in s30 setup went from -0.187 ns after routing to -0.295
+  ns there, in s26 from -0.195 to -0.287 ns, in s27 from +0.028 to +0.067 ns, until that round's repair.
+- Hold at fast is +0.051 ns at an input of `u_core.u_mem_bank7.u_macro` (s32; +0.048 ns at a removal
+  check of a transmit-clock register in s26, +0.051 ns in s27). An ECO round starts repairing only for a miss
   (negative setup or hold, an electrical miss or an antenna net), and then repairs hold to a 0.05 ns
   margin before routing. In s14 the second round, entered for an antenna net, took hold to +0.052 ns,
   and its routing brought it back to +0.030 ns, which no later round repairs.
@@ -282,8 +280,8 @@ Known weaknesses, found by the bench, the mutant analysis or by reading:
   has room for it farther away (since 93511a0); the router then has to find that access. Where it does
   not, its marker becomes a free zone and the own trunk check reports the trunk there at sign-off.
 - The route stage's trunk-cell placement moves a trunk cell up to 120 sites along its row to clear the
-  grid's via stacks and, since 93511a0, the pins of other trunk nets in the rows above and below; in s26
-  and s27 it moved 461 cells (67 of them for the rows) and kept none (431 and 58 in s24 and s25). A cell with no clear place within
+  grid's via stacks and, since 93511a0, the pins of other trunk nets in the rows above and below; in s30
+  it moved 495 cells (56 of them for the rows) and kept none (461, 67 of them for the rows, in s26 and s27). A cell with no clear place within
   120 sites would stay (listed in `build/flow/reports/trunk_cells.txt`), and its wiring might then not
   meet the rule. The rule keeps pins apart, not the router's accesses: run s23's two pins were 1.0 um
   apart and their accesses still came within the rule's spacing, which the trunk step then closed.
@@ -310,6 +308,9 @@ Known weaknesses, found by the bench, the mutant analysis or by reading:
   three runs of field assignments and shadow registers in `rtl/tpp_ptrint.sv`, `rtl/tpp_posdec.sv` and
   `rtl/tpp_estore_read.sv`. They were left as they are, since the tests and the RTL are the ones that
   s26 was built and signed off with.
+- `duplicates --change --base ee3cf4c` pairs release 1.5's additions with existing code in one place, by
+  shape: the mode-hold register in `rtl/tpp_posdec.sv` has the plain reset-and-load form of the AU3 copy
+  above it. It was left as it is.
 - The hand-off SPEF scales capacitance per corner but not resistance, as sign-off does.
 - Until commit 46cf350 the trunk step's notch test measured a piece's added metal past other widened
   pieces too, so a region that two widened pieces covered was tested by neither; `make
